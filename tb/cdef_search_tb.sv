@@ -1,0 +1,1335 @@
+// CDEF search top-level testbench
+
+`timescale 1ns/1ps
+
+module cdef_search_tb;
+
+  // Must equal the default LANES of cdef_search
+  localparam int LANES = 16;
+
+  localparam int SLOTS = 4;
+  localparam int SLOT_BEATS = 2048;
+  localparam int SLOT_OUTPUTS = 64;
+  localparam int MAX_ENTRIES = 8;
+  localparam int MAX_OUTPUTS = 8;
+  localparam int RING_SLOTS = 64;
+  localparam logic [127:0] BEAT_FILL = {4{32'h5AC3_A53C}};
+
+  // Clocks and resets
+  real         period_ns = 0.962;
+  real         hold_ns = 0.144;
+  real         reset_ns = 0.288;
+  logic        clk = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        ring_rst_n = 1'b0;
+
+  // Stimulus
+  logic         in_valid [2];
+  logic         in_first [2];
+  logic [127:0] in_data [2];
+  logic         preset_ready = 1'b0;
+  logic         ring_in_valid = 1'b0;
+  logic [7:0]   ring_in_data = 8'h00;
+
+  // Responses
+  logic         recon_ready;
+  logic         source_ready;
+  logic         preset_valid;
+  logic         preset_last;
+  logic [63:0]  preset_data;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic [16:0]  scan_out;
+
+  cdef_search dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .recon_valid    (in_valid[0]),
+    .recon_ready    (recon_ready),
+    .recon_first    (in_first[0]),
+    .recon_data     (in_data[0]),
+    .source_valid   (in_valid[1]),
+    .source_ready   (source_ready),
+    .source_first   (in_first[1]),
+    .source_data    (in_data[1]),
+    .preset_valid   (preset_valid),
+    .preset_ready   (preset_ready),
+    .preset_last    (preset_last),
+    .preset_data    (preset_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (17'd0),
+    .scan_out       (scan_out)
+  );
+
+  // Run state
+  string       test_name = "workload";
+  int          cycle = 0;
+  int          watchdog_limit = 300000;
+  bit          failed = 1'b0;
+  int unsigned rng_state = 32'h2545_F491;
+
+  // Case slots
+  string        case_name [SLOTS];
+  int           case_width8 [SLOTS];
+  int           case_height8 [SLOTS];
+  int           case_lambda [SLOTS];
+  int           case_damping [SLOTS];
+  int           case_sb [SLOTS];
+  int           case_beats [SLOTS][2];
+  int           case_outputs [SLOTS];
+  logic [127:0] stream_mem [2][SLOTS*SLOT_BEATS];
+  logic [63:0]  expect_mem [SLOTS*SLOT_OUTPUTS];
+  logic [127:0] file_beats [SLOT_BEATS];
+  logic [63:0]  file_outputs [SLOT_OUTPUTS];
+  logic [31:0]  file_params [8];
+
+  // Input frames in the order the producers send them
+  int  entry_count = 0;
+  int  entry_slot [MAX_ENTRIES];
+  int  entry_output [MAX_ENTRIES];
+  int  entry_junk [MAX_ENTRIES][2];
+  bit  entry_go [MAX_ENTRIES];
+  int  entry_start_cycle [MAX_ENTRIES];
+
+  // Producer positions and settings
+  int  stream_entry [2];
+  int  stream_beat [2];
+  int  stream_taken [2];
+  int  stall_percent [2];
+  bit  in_take [2];
+  bit  inputs_blocked = 1'b0;
+
+  // Expected preset lists
+  int  output_count = 0;
+  int  output_slot [MAX_OUTPUTS];
+  int  output_done_cycle [MAX_OUTPUTS];
+  int  sink_index = 0;
+  int  sink_beat = 0;
+  bit  outputs_blocked = 1'b0;
+
+  // Preset sink settings
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+  localparam int READY_DROPS = 3;
+  int          ready_mode = READY_HIGH;
+  int          ready_percent = 50;
+  int          ready_budget = -1;
+  int          drop_phase = 0;
+  bit          preset_take;
+  bit          preset_seen_valid;
+  logic        preset_seen_last;
+  logic [63:0] preset_seen_data;
+  bit          preset_waiting;
+  logic        preset_waiting_last;
+  logic [63:0] preset_waiting_data;
+  bit          core_reset_seen;
+  bit          core_first_cycle;
+
+  // Ring master state
+  int          ring_edge = 0;
+  int          ring_release_edge = 0;
+  int          ring_gap = 0;
+  bit          ring_exp_valid [RING_SLOTS];
+  logic [7:0]  ring_exp_byte [RING_SLOTS];
+  logic [7:0]  ring_exp_mask [RING_SLOTS];
+  logic [7:0]  ring_got [RING_SLOTS];
+
+  // Register model of the ring
+  logic [7:0]  shadow [8];
+  bit          status_refused = 1'b0;
+  bit          status_committed = 1'b0;
+  int          frames_done = 0;
+
+  localparam logic [7:0] REG_MASK [8] = '{8'hFF, 8'h03, 8'hFF, 8'h03, 8'hFF, 8'hFF, 8'h03, 8'h01};
+  localparam logic [7:0] REG_RESET [8] = '{8'hF0, 8'h00, 8'h87, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+
+  localparam logic [6:0] ADDR_WIDTH_LO = 7'h00;
+  localparam logic [6:0] ADDR_LAMBDA_LO = 7'h04;
+  localparam logic [6:0] ADDR_LAMBDA_HI = 7'h05;
+  localparam logic [6:0] ADDR_DAMPING = 7'h06;
+  localparam logic [6:0] ADDR_CONTROL = 7'h07;
+  localparam logic [6:0] ADDR_COMMIT = 7'h08;
+  localparam logic [6:0] ADDR_STATUS = 7'h09;
+  localparam logic [6:0] ADDR_FRAMES = 7'h0A;
+  localparam logic [6:0] ADDR_SB_CYCLES = 7'h0B;
+  localparam logic [6:0] ADDR_SELECT_CYCLES = 7'h0D;
+
+  // Fail and pass
+  task automatic fail(input string message);
+    if (!failed) begin
+      $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test_name, message, cycle, $time);
+    end
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  function automatic int unsigned random_word();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic string port_name(input int port);
+    return port == 0 ? "recon" : "source";
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return (random_word() % 100) < percent;
+  endfunction
+
+  function automatic logic [127:0] random_beat();
+    return {random_word(), random_word(), random_word(), random_word()};
+  endfunction
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.962;
+    end
+    hold_ns = period_ns * 0.15;
+    reset_ns = period_ns * 0.3;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Keep the ring clock's phase unrelated to the core clock
+  initial begin
+    #3.217;
+    forever begin
+      #5.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // Sample every handshake between edges
+  initial begin
+    preset_take = 1'b0;
+    preset_seen_valid = 1'b0;
+    preset_seen_last = 1'b0;
+    preset_seen_data = '0;
+    preset_waiting = 1'b0;
+    preset_waiting_last = 1'b0;
+    preset_waiting_data = '0;
+    core_reset_seen = 1'b1;
+    core_first_cycle = 1'b0;
+    forever begin
+      @(negedge clk);
+      in_take[0] = in_valid[0] && recon_ready;
+      in_take[1] = in_valid[1] && source_ready;
+      preset_take = preset_valid && preset_ready;
+
+      if (!rst_n && (recon_ready || source_ready || preset_valid)) begin
+        fail("ready or valid high while rst_n is asserted");
+      end
+
+      if (core_first_cycle) begin
+        core_first_cycle = 1'b0;
+        if (recon_ready || source_ready || preset_valid) begin
+          fail("ready or valid high in the first cycle after the core reset");
+        end
+        $display("[%0d] first cycle after the core reset: no ready, no valid", cycle);
+      end
+
+      if (inputs_blocked && (in_take[0] || in_take[1])) begin
+        fail($sformatf("input beat accepted while the engine must not take one (recon %0d, source %0d)",
+                       in_take[0], in_take[1]));
+      end
+
+      if (preset_valid && (outputs_blocked || sink_index >= output_count)) begin
+        fail("preset_valid high with no preset list due");
+      end
+
+      // Hold a waiting output beat
+      if (preset_waiting && !core_reset_seen) begin
+        if (!preset_valid) begin
+          fail("preset_valid fell before the beat was transferred");
+        end
+        if (preset_data !== preset_waiting_data || preset_last !== preset_waiting_last) begin
+          fail($sformatf("preset beat changed while waiting: %h/%0d became %h/%0d",
+                         preset_waiting_data, preset_waiting_last, preset_data, preset_last));
+        end
+      end
+      preset_waiting = preset_valid && !preset_ready;
+      preset_waiting_data = preset_data;
+      preset_waiting_last = preset_last;
+      preset_seen_valid = preset_valid;
+      preset_seen_data = preset_data;
+      preset_seen_last = preset_last;
+      core_reset_seen = !rst_n;
+    end
+  end
+
+  // Drop every ready and valid with the reset
+  initial forever begin
+    @(negedge rst_n);
+    core_reset_seen = 1'b1;
+    #0.02;
+    if (recon_ready || source_ready || preset_valid) begin
+      fail("ready or valid did not fall with rst_n");
+    end
+  end
+
+  initial forever begin
+    @(negedge ring_rst_n);
+    #0.02;
+    if (ring_out_valid) begin
+      fail("ring_out_valid did not fall with ring_rst_n");
+    end
+  end
+
+  // Case files
+  function automatic int ceil_div(input int value, input int divisor);
+    return (value + divisor - 1) / divisor;
+  endfunction
+
+  task automatic load_case(input int slot, input string name);
+    string folder;
+    int    columns;
+    int    rows;
+    int    recon_expected;
+    int    source_expected;
+    int    count;
+
+    folder = {"tests/cases/", name, "/"};
+
+    // Read the parameters
+    foreach (file_params[i]) file_params[i] = 32'hFFFF_FFFF;
+    $readmemh({folder, "params.hex"}, file_params);
+    if (file_params[7] === 32'hFFFF_FFFF) begin
+      fail({"missing or short parameter file in ", folder});
+    end
+    case_name[slot] = name;
+    case_width8[slot] = int'(file_params[0]);
+    case_height8[slot] = int'(file_params[1]);
+    case_lambda[slot] = int'(file_params[2]);
+    case_damping[slot] = int'(file_params[3]);
+    case_sb[slot] = int'(file_params[4]);
+    case_beats[slot][0] = int'(file_params[5]);
+    case_beats[slot][1] = int'(file_params[6]);
+    case_outputs[slot] = int'(file_params[7]);
+
+    // Check the counts against the frame geometry
+    columns = ceil_div(case_width8[slot], 8);
+    rows = ceil_div(case_height8[slot], 8);
+    recon_expected = 0;
+    source_expected = 0;
+    for (int row = 0; row < rows; row++) begin
+      for (int column = 0; column < columns; column++) begin
+        int w;
+        int h;
+        w = (case_width8[slot] - 8 * column >= 8) ? 64 : 8 * (case_width8[slot] - 8 * column);
+        h = (case_height8[slot] - 8 * row >= 8) ? 64 : 8 * (case_height8[slot] - 8 * row);
+        recon_expected += ceil_div((h + 4) * (w + 4), 16) + 2 * ceil_div((h / 2 + 4) * (w / 2 + 4), 16);
+        source_expected += ceil_div(h * w, 16) + 2 * ceil_div(h * w / 4, 16);
+      end
+    end
+    if (case_sb[slot] < 1 || case_sb[slot] != columns * rows || case_beats[slot][0] != recon_expected ||
+        case_beats[slot][1] != source_expected || case_outputs[slot] != 3 + ceil_div(case_sb[slot], 16)) begin
+      fail($sformatf("case %s: counts %0d/%0d/%0d/%0d do not match its geometry %0d/%0d/%0d/%0d", name,
+                     case_sb[slot], case_beats[slot][0], case_beats[slot][1], case_outputs[slot],
+                     columns * rows, recon_expected, source_expected, 3 + ceil_div(columns * rows, 16)));
+    end
+    if (recon_expected >= SLOT_BEATS || case_outputs[slot] >= SLOT_OUTPUTS) begin
+      fail({"case too large for the testbench: ", name});
+    end
+
+    // Read both streams
+    for (int port = 0; port < 2; port++) begin
+      count = case_beats[slot][port];
+      foreach (file_beats[i]) file_beats[i] = BEAT_FILL;
+      $readmemh({folder, port_name(port), ".hex"}, file_beats);
+      if (file_beats[count - 1] === BEAT_FILL || file_beats[count] !== BEAT_FILL) begin
+        fail($sformatf("case %s: %s.hex is missing or does not hold %0d beats", name, port_name(port), count));
+      end
+      for (int i = 0; i < count; i++) begin
+        stream_mem[port][slot * SLOT_BEATS + i] = file_beats[i];
+      end
+    end
+
+    // Read the expected preset list
+    foreach (file_outputs[i]) file_outputs[i] = BEAT_FILL[63:0];
+    $readmemh({folder, "expect.hex"}, file_outputs);
+    count = case_outputs[slot];
+    if (file_outputs[count - 1] === BEAT_FILL[63:0] || file_outputs[count] !== BEAT_FILL[63:0]) begin
+      fail($sformatf("case %s: expect.hex is missing or does not hold %0d beats", name, count));
+    end
+    for (int i = 0; i < count; i++) begin
+      expect_mem[slot * SLOT_OUTPUTS + i] = file_outputs[i];
+    end
+
+    $display("[%0d] case %s: %0dx%0d, %0d superblocks, lambda %0d, damping %0d, %0d/%0d input beats, %0d output beats",
+             cycle, name, 8 * case_width8[slot], 8 * case_height8[slot], case_sb[slot], case_lambda[slot],
+             case_damping[slot], case_beats[slot][0], case_beats[slot][1], case_outputs[slot]);
+  endtask
+
+  // Frame lists
+  task automatic add_output(input int slot);
+    output_slot[output_count] = slot;
+    output_done_cycle[output_count] = -1;
+    output_count++;
+  endtask
+
+  task automatic add_entry(input int slot, input int output_index, input bit go, input int junk_recon, input int junk_source);
+    entry_slot[entry_count] = slot;
+    entry_output[entry_count] = output_index;
+    entry_go[entry_count] = go;
+    entry_junk[entry_count][0] = junk_recon;
+    entry_junk[entry_count][1] = junk_source;
+    entry_start_cycle[entry_count] = -1;
+    if (entry_count == 0) begin
+      stream_beat[0] = -junk_recon;
+      stream_beat[1] = -junk_source;
+    end
+    entry_count++;
+  endtask
+
+  // Producers
+  task automatic note_transfer(input int port);
+    int entry;
+    entry = stream_entry[port];
+    stream_taken[port]++;
+    if (sink_index < entry_output[entry]) begin
+      fail($sformatf("%s beat %0d of a frame taken before the last preset beat of the frame before",
+                     port_name(port), stream_beat[port]));
+    end
+    if (stream_beat[port] == 0 && entry_start_cycle[entry] < 0) begin
+      entry_start_cycle[entry] = cycle;
+      $display("[%0d] frame %0d (%s) starts on the %s port", cycle, entry, case_name[entry_slot[entry]],
+               port_name(port));
+    end
+  endtask
+
+  task automatic stream_step(input int port);
+    int entry;
+    int slot;
+
+    // Advance past a transferred beat
+    if (in_valid[port] && in_take[port]) begin
+      note_transfer(port);
+      entry = stream_entry[port];
+      stream_beat[port]++;
+      if (stream_beat[port] == case_beats[entry_slot[entry]][port]) begin
+        stream_entry[port]++;
+        if (stream_entry[port] < entry_count) begin
+          stream_beat[port] = -entry_junk[stream_entry[port]][port];
+        end
+      end
+      in_valid[port] = 1'b0;
+    end
+
+    // Present the next beat, or junk while idle
+    entry = stream_entry[port];
+    if (!in_valid[port]) begin
+      in_first[port] = random_word() % 2 == 1;
+      in_data[port] = random_beat();
+      if (entry < entry_count && entry_go[entry] && !chance(stall_percent[port])) begin
+        slot = entry_slot[entry];
+        in_valid[port] = 1'b1;
+        in_first[port] = stream_beat[port] == 0;
+        if (stream_beat[port] >= 0) begin
+          in_data[port] = stream_mem[port][slot * SLOT_BEATS + stream_beat[port]];
+        end
+      end
+    end
+  endtask
+
+  // Preset sink
+  task automatic preset_step();
+    int          slot;
+    logic [63:0] expected;
+    logic        expected_last;
+
+    if (preset_take) begin
+      if (sink_index >= output_count) begin
+        fail("preset beat with no preset list due");
+      end
+      slot = output_slot[sink_index];
+      expected = expect_mem[slot * SLOT_OUTPUTS + sink_beat];
+      expected_last = sink_beat == case_outputs[slot] - 1;
+      if (preset_seen_data !== expected || preset_seen_last !== expected_last) begin
+        fail($sformatf("preset list %0d (%s) beat %0d: expected %h last %0d, seen %h last %0d", sink_index,
+                       case_name[slot], sink_beat, expected, expected_last, preset_seen_data, preset_seen_last));
+      end
+      if (ready_budget > 0) begin
+        ready_budget--;
+      end
+      if (expected_last) begin
+        output_done_cycle[sink_index] = cycle;
+        $display("[%0d] preset list %0d (%s) complete, %0d beats match", cycle, sink_index, case_name[slot],
+                 case_outputs[slot]);
+        sink_index++;
+        sink_beat = 0;
+      end else begin
+        sink_beat++;
+      end
+    end
+
+    // Choose the next ready
+    case (ready_mode)
+      READY_RANDOM: preset_ready = !chance(ready_percent);
+      READY_LOW:    preset_ready = 1'b0;
+      READY_DROPS: begin
+        drop_phase = (drop_phase + 1) % 5;
+        preset_ready = drop_phase != 1 && drop_phase != 4;
+      end
+      default:      preset_ready = 1'b1;
+    endcase
+    if (ready_budget == 0) begin
+      preset_ready = 1'b0;
+    end
+  endtask
+
+  // Drive between edges
+  initial begin
+    in_valid[0] = 1'b0;
+    in_valid[1] = 1'b0;
+    in_first[0] = 1'b0;
+    in_first[1] = 1'b0;
+    in_data[0] = '0;
+    in_data[1] = '0;
+    forever begin
+      @(posedge clk);
+      cycle++;
+      #(hold_ns);
+      stream_step(0);
+      stream_step(1);
+      preset_step();
+    end
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+    #(hold_ns);
+  endtask
+
+  // Allow each frame still due its processing time and a margin
+  task automatic wait_outputs(input int count, input int limit);
+    int start;
+    for (int index = sink_index; index < count; index++) begin
+      limit += 40000 * case_sb[output_slot[index]] + 8000;
+    end
+    start = cycle;
+    while (sink_index < count) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("preset list %0d not complete after %0d cycles", sink_index, limit));
+      end
+    end
+    #(hold_ns);
+  endtask
+
+  // Core reset
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(reset_ns);
+    rst_n = 1'b0;
+    sink_beat = 0;
+    $display("[%0d] rst_n asserted", cycle);
+  endtask
+
+  task automatic core_reset_release(input int cycles);
+    repeat (cycles) @(posedge clk);
+    #(reset_ns);
+    rst_n = 1'b1;
+    core_first_cycle = 1'b1;
+    $display("[%0d] rst_n released", cycle);
+  endtask
+
+  // Ring monitor
+  initial begin
+    foreach (ring_exp_valid[i]) begin
+      ring_exp_valid[i] = 1'b0;
+      ring_exp_byte[i] = 8'h00;
+      ring_exp_mask[i] = 8'h00;
+      ring_got[i] = 8'h00;
+    end
+    forever begin
+      int slot;
+      @(posedge ring_clk);
+      ring_edge++;
+      @(negedge ring_clk);
+      slot = ring_edge % RING_SLOTS;
+      if (!ring_rst_n) begin
+        if (ring_out_valid) begin
+          fail("ring_out_valid high while ring_rst_n is asserted");
+        end
+      end else if (ring_out_valid !== ring_exp_valid[slot]) begin
+        fail($sformatf("ring_out_valid %0d after ring edge %0d, expected %0d", ring_out_valid, ring_edge,
+                       ring_exp_valid[slot]));
+      end else if (ring_out_valid && ((ring_out_data ^ ring_exp_byte[slot]) & ring_exp_mask[slot]) != 8'h00) begin
+        fail($sformatf("ring byte %h after ring edge %0d, expected %h (mask %h)", ring_out_data, ring_edge,
+                       ring_exp_byte[slot], ring_exp_mask[slot]));
+      end
+      ring_got[slot] = ring_out_data;
+      ring_exp_valid[slot] = 1'b0;
+    end
+  end
+
+  // Ring master
+  task automatic ring_present(input logic [7:0] value, input logic [7:0] passed, input logic [7:0] mask,
+                              output int edge_number);
+    int slot;
+    ring_in_valid = 1'b1;
+    ring_in_data = value;
+    edge_number = ring_edge + 1;
+    slot = edge_number % RING_SLOTS;
+    ring_exp_valid[slot] = ring_rst_n && edge_number > ring_release_edge + 3;
+    ring_exp_byte[slot] = passed;
+    ring_exp_mask[slot] = mask;
+  endtask
+
+  task automatic ring_byte(input logic [7:0] value, input logic [7:0] passed, input logic [7:0] mask, output int edge_number);
+    @(posedge ring_clk);
+    #1.0;
+    ring_present(value, passed, mask, edge_number);
+  endtask
+
+  task automatic ring_idle(input int count);
+    repeat (count) begin
+      @(posedge ring_clk);
+      #1.0;
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'(random_word());
+    end
+  endtask
+
+  task automatic ring_space();
+    if (ring_gap > 0) begin
+      ring_idle(random_word() % (ring_gap + 1));
+    end
+  endtask
+
+  task automatic ring_packet(input logic [7:0] byte0, input logic [7:0] byte1, input logic [7:0] byte2,
+                             input logic [7:0] passed0, input logic [7:0] passed2, input logic [7:0] mask2,
+                             output logic [7:0] answer);
+    int edge_number;
+    ring_byte(byte0, passed0, 8'hFF, edge_number);
+    ring_space();
+    ring_byte(byte1, byte1, 8'hFF, edge_number);
+    ring_space();
+    ring_byte(byte2, passed2, mask2, edge_number);
+    ring_idle(1);
+    @(negedge ring_clk);
+    #1.0;
+    answer = ring_got[edge_number % RING_SLOTS];
+  endtask
+
+  // Register accesses served by the engine
+  function automatic bit set_is_legal();
+    int width8;
+    int height8;
+    width8 = int'({shadow[1][1:0], shadow[0]});
+    height8 = int'({shadow[3][1:0], shadow[2]});
+    return width8 != 0 && height8 != 0 && ceil_div(width8, 8) * ceil_div(height8, 8) <= 512;
+  endfunction
+
+  // Serve every packet from one process, because the simulator copies a task into each caller
+  localparam int RING_RAW = 0;
+  localparam int RING_WRITE = 1;
+  localparam int RING_READ = 2;
+
+  bit         ring_pending = 1'b0;
+  int         ring_kind = RING_RAW;
+  logic [7:0] ring_request [6];
+  logic [7:0] ring_answer = 8'h00;
+
+  initial begin
+    logic [6:0] address;
+    forever begin
+      wait (ring_pending);
+      address = ring_request[1][6:0];
+      if (ring_kind == RING_WRITE) begin
+        ring_request[4] = 8'h00;
+        if (address < 7'h08) begin
+          shadow[address[2:0]] = ring_request[2] & REG_MASK[address[2:0]];
+          ring_request[4] = shadow[address[2:0]];
+        end else if (address == ADDR_COMMIT) begin
+          if (set_is_legal()) begin
+            status_refused = 1'b0;
+            status_committed = 1'b1;
+          end else begin
+            status_refused = 1'b1;
+          end
+        end
+      end
+      ring_packet(ring_request[0], ring_request[1], ring_request[2], ring_request[3], ring_request[4],
+                  ring_request[5], ring_answer);
+      ring_pending = 1'b0;
+    end
+  end
+
+  task automatic ring_call(input int kind, input logic [7:0] byte0, input logic [7:0] byte1, input logic [7:0] byte2,
+                           input logic [7:0] passed0, input logic [7:0] passed2, input logic [7:0] mask2,
+                           output logic [7:0] answer);
+    ring_kind = kind;
+    ring_request[0] = byte0;
+    ring_request[1] = byte1;
+    ring_request[2] = byte2;
+    ring_request[3] = passed0;
+    ring_request[4] = passed2;
+    ring_request[5] = mask2;
+    ring_pending = 1'b1;
+    wait (!ring_pending);
+    answer = ring_answer;
+  endtask
+
+  task automatic ring_transfer(input logic [7:0] byte0, input logic [7:0] byte1, input logic [7:0] byte2,
+                               input logic [7:0] passed0, input logic [7:0] passed2, input logic [7:0] mask2,
+                               output logic [7:0] answer);
+    ring_call(RING_RAW, byte0, byte1, byte2, passed0, passed2, mask2, answer);
+  endtask
+
+  task automatic ring_write(input logic [6:0] address, input logic [7:0] value);
+    logic [7:0] answer;
+    ring_call(RING_WRITE, 8'h00, {1'b1, address}, value, 8'h80, 8'h00, 8'hFF, answer);
+  endtask
+
+  task automatic ring_read(input logic [6:0] address, input logic [7:0] expected, input logic [7:0] mask,
+                           output logic [7:0] value);
+    ring_call(RING_READ, 8'h00, {1'b0, address}, 8'(random_word()), 8'h80, expected, mask, value);
+  endtask
+
+  // Read STATUS, with bit 2 checked when it is known
+  task automatic check_status(input int copied);
+    logic [7:0] value;
+    logic [7:0] expected;
+    expected = {5'd0, copied == 1, status_committed, status_refused};
+    ring_read(ADDR_STATUS, expected, copied < 0 ? 8'hFB : 8'hFF, value);
+  endtask
+
+  task automatic wait_copied();
+    logic [7:0] value;
+    for (int poll = 0; poll < 200; poll++) begin
+      ring_read(ADDR_STATUS, {6'd0, status_committed, status_refused}, 8'hFB, value);
+      if (value[2]) begin
+        $display("[%0d] the core holds the committed set", cycle);
+        return;
+      end
+    end
+    fail("STATUS bit 2 never rose after a commit");
+  endtask
+
+  task automatic check_reset_registers();
+    logic [7:0] value;
+    for (int address = 0; address < 8; address++) begin
+      ring_read(address[6:0], REG_RESET[address], 8'hFF, value);
+    end
+    ring_read(ADDR_COMMIT, 8'h00, 8'hFF, value);
+    for (int address = 9; address < 16; address++) begin
+      ring_read(address[6:0], 8'h00, 8'hFF, value);
+    end
+    $display("[%0d] every ring register reads its reset value", cycle);
+  endtask
+
+  // Program a case's set and commit it
+  task automatic program_set(input int slot, input bit enable);
+    logic [7:0] values [9];
+    values = '{8'(case_width8[slot]), 8'(case_width8[slot] / 256), 8'(case_height8[slot]),
+               8'(case_height8[slot] / 256), 8'(case_lambda[slot]), 8'(case_lambda[slot] / 256),
+               8'(case_damping[slot]), {7'd0, enable}, 8'h00};
+    for (int address = 0; address < 9; address++) begin
+      ring_write(address[6:0], values[address]);
+    end
+    $display("[%0d] committed the set of %s, enable %0d", cycle, case_name[slot], enable);
+  endtask
+
+  task automatic program_size(input int width8, input int height8);
+    logic [7:0] values [4];
+    values = '{8'(width8), 8'(width8 / 256), 8'(height8), 8'(height8 / 256)};
+    for (int address = 0; address < 4; address++) begin
+      ring_write(address[6:0], values[address]);
+    end
+  endtask
+
+  // Read the figures carried from the core
+  task automatic read_figures(output int frames, output int sb_cycles, output int select_cycles);
+    logic [7:0] value;
+    ring_read(ADDR_FRAMES, 8'(frames_done), 8'hFF, value);
+    frames = int'(value);
+    sb_cycles = 0;
+    select_cycles = 0;
+    for (int i = 0; i < 2; i++) begin
+      ring_read(ADDR_SB_CYCLES + 7'(i), 8'h00, 8'h00, value);
+      sb_cycles += int'(value) << (8 * i);
+    end
+    for (int i = 0; i < 3; i++) begin
+      ring_read(ADDR_SELECT_CYCLES + 7'(i), 8'h00, 8'h00, value);
+      select_cycles += int'(value) << (8 * i);
+    end
+    $display("[%0d] FRAMES %0d, SB_CYCLES %0d, SELECT_CYCLES %0d", cycle, frames, sb_cycles, select_cycles);
+  endtask
+
+  // Let the core pass its figures to the ring
+  task automatic settle_ring();
+    ring_idle(40);
+  endtask
+
+  task automatic check_sb_cycles(input int sb_cycles);
+    int filter_cycles;
+    filter_cycles = 64 * (ceil_div(4096, LANES) + ceil_div(2048, LANES));
+    if (sb_cycles < filter_cycles) begin
+      fail($sformatf("sb_cycles %0d is below %0d, the filter cycles of %0d lanes", sb_cycles, filter_cycles, LANES));
+    end
+    if (sb_cycles * LANES > 26000 * 16) begin
+      fail($sformatf("sb_cycles %0d is above the bound of %0d lanes", sb_cycles, LANES));
+    end
+  endtask
+
+  // Hold the reported figures to the bench's own count of a frame
+  task automatic check_figures(input int entry, input int output_index, input int sb_cycles, input int select_cycles,
+                               input bit full);
+    int own_cycles;
+    int superblocks;
+    superblocks = case_sb[output_slot[output_index]];
+    own_cycles = output_done_cycle[output_index] - entry_start_cycle[entry];
+    $display("[%0d] %0d cycles from the first input beat to the last preset beat", cycle, own_cycles);
+    if (full) begin
+      check_sb_cycles(sb_cycles);
+    end
+    if (select_cycles > 2200 * superblocks + 16000) begin
+      fail($sformatf("select_cycles %0d is above its bound", select_cycles));
+    end
+    if (own_cycles < sb_cycles + select_cycles) begin
+      fail($sformatf("the reported figures %0d + %0d exceed the measured %0d cycles", sb_cycles, select_cycles,
+                     own_cycles));
+    end
+    if (own_cycles > superblocks * sb_cycles + select_cycles + 64) begin
+      fail($sformatf("the measured %0d cycles exceed what the figures %0d and %0d allow", own_cycles, sb_cycles,
+                     select_cycles));
+    end
+  endtask
+
+  // Start from both resets
+  task automatic start_resets(input int core_cycles);
+    shadow = REG_RESET;
+    stream_entry[0] = 0;
+    stream_entry[1] = 0;
+    stream_taken[0] = 0;
+    stream_taken[1] = 0;
+    repeat (4) @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b1;
+    ring_release_edge = ring_edge;
+    $display("[%0d] ring_rst_n released", cycle);
+    core_reset_release(core_cycles);
+  endtask
+
+  task automatic ring_reset_pulse(input int cycles);
+    ring_rst_n = 1'b0;
+    foreach (ring_exp_valid[i]) ring_exp_valid[i] = 1'b0;
+    shadow = REG_RESET;
+    status_refused = 1'b0;
+    status_committed = 1'b0;
+    $display("[%0d] ring_rst_n asserted", cycle);
+    repeat (cycles) @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b1;
+    ring_release_edge = ring_edge;
+    $display("[%0d] ring_rst_n released", cycle);
+  endtask
+
+  task automatic finish_run();
+    if (sink_index != output_count) begin
+      fail($sformatf("%0d of %0d preset lists received", sink_index, output_count));
+    end
+    wait_cycles(300);
+    ring_idle(4);
+    if (stream_entry[0] != entry_count || stream_entry[1] != entry_count) begin
+      fail("the producers did not send every frame");
+    end
+    $display("[%0d] %s: %0d recon and %0d source beats taken, %0d preset lists checked", cycle, test_name,
+             stream_taken[0], stream_taken[1], output_count);
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Sustained workload and its figures
+  task automatic test_workload();
+    int frames;
+    int sb_cycles;
+    int select_cycles;
+    add_output(0);
+    add_entry(0, 0, 1'b1, 0, 0);
+    inputs_blocked = 1'b1;
+    start_resets(20);
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+    wait_outputs(1, 0);
+    frames_done = 1;
+    settle_ring();
+    read_figures(frames, sb_cycles, select_cycles);
+    check_figures(0, 0, sb_cycles, select_cycles, 1'b1);
+    $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE superblocks %0d", case_sb[0]);
+    $display("FIGURE sb_cycles %0d", sb_cycles);
+    $display("FIGURE select_cycles %0d", select_cycles);
+  endtask
+
+  // Random stalls on every port
+  task automatic test_stalls();
+    int    seed;
+    int    frames;
+    int    sb_cycles;
+    int    select_cycles;
+    if ($value$plusargs("seed=%d", seed)) begin
+      rng_state = rng_state ^ (32'h9E37_79B9 * (seed + 1));
+    end
+    add_output(0);
+    add_entry(0, 0, 1'b1, 1 + random_word() % 6, 1 + random_word() % 6);
+    stall_percent[0] = 10 + random_word() % 40;
+    stall_percent[1] = 10 + random_word() % 40;
+    ready_mode = READY_RANDOM;
+    ready_percent = 20 + random_word() % 50;
+    ring_gap = 3;
+    void'($value$plusargs("recon_stall=%d", stall_percent[0]));
+    void'($value$plusargs("source_stall=%d", stall_percent[1]));
+    void'($value$plusargs("ready_stall=%d", ready_percent));
+    $display("[%0d] stalls: recon %0d%%, source %0d%%, preset_ready low %0d%%, ring gaps up to %0d", cycle,
+             stall_percent[0], stall_percent[1], ready_percent, ring_gap);
+    inputs_blocked = 1'b1;
+    start_resets(20);
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+    wait_outputs(1, 0);
+    frames_done = 1;
+    settle_ring();
+    read_figures(frames, sb_cycles, select_cycles);
+  endtask
+
+  // Two frames back to back, the second set committed during the first
+  task automatic test_back_to_back();
+    int frames;
+    int sb_cycles;
+    int select_cycles;
+    add_output(0);
+    add_output(1);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(1, 1, 1'b1, 0, 0);
+    inputs_blocked = 1'b1;
+    start_resets(20);
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+    wait (stream_entry[0] == 0 && stream_beat[0] >= 100);
+    program_set(1, 1'b1);
+    check_status(0);
+    wait_outputs(2, 0);
+    frames_done = 2;
+    settle_ring();
+    read_figures(frames, sb_cycles, select_cycles);
+    check_sb_cycles(sb_cycles);
+    if (select_cycles > 2200 * case_sb[1] + 16000) begin
+      fail($sformatf("select_cycles %0d of the second frame is above its bound", select_cycles));
+    end
+  endtask
+
+  // Small and cut frames, each set committed while the engine is idle
+  task automatic test_sizes();
+    int frames;
+    int sb_cycles;
+    int select_cycles;
+    add_output(0);
+    add_output(1);
+    add_output(2);
+    add_entry(0, 0, 1'b1, 5, 3);
+    add_entry(1, 1, 1'b0, 0, 2);
+    add_entry(2, 2, 1'b0, 1, 0);
+    inputs_blocked = 1'b1;
+    start_resets(20);
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+    for (int frame = 0; frame < 3; frame++) begin
+      wait_outputs(frame + 1, 0);
+      frames_done = frame + 1;
+      settle_ring();
+      read_figures(frames, sb_cycles, select_cycles);
+      check_figures(frame, frame, sb_cycles, select_cycles, frame < 2);
+      if (frame < 2) begin
+        program_set(frame + 1, 1'b1);
+        wait_copied();
+        entry_go[frame + 1] = 1'b1;
+      end
+    end
+  endtask
+
+  // One frame of a named case
+  task automatic test_single();
+    int frames;
+    int sb_cycles;
+    int select_cycles;
+    add_output(0);
+    add_entry(0, 0, 1'b1, 0, 0);
+    inputs_blocked = 1'b1;
+    start_resets(20);
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+    wait_outputs(1, 0);
+    frames_done = 1;
+    settle_ring();
+    read_figures(frames, sb_cycles, select_cycles);
+    check_figures(0, 0, sb_cycles, select_cycles, 1'b1);
+  endtask
+
+  // Core reset in mid-traffic and during the preset list
+  task automatic test_core_reset();
+    logic [7:0] value;
+    int         tries;
+    add_output(0);
+    add_output(1);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(1, 1, 1'b0, 0, 0);
+    add_entry(1, 1, 1'b1, 0, 0);
+
+    // Inputs valid from the first cycle, the set committed later
+    inputs_blocked = 1'b1;
+    start_resets(20);
+    wait_cycles(600);
+    if (!in_valid[0] || !in_valid[1]) begin
+      fail("the producers are not presenting beats");
+    end
+    $display("[%0d] inputs valid for 600 cycles with no set committed: nothing taken", cycle);
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+
+    // Reset the core with both inputs in a transfer, 300 beats into superblock 1
+    wait (stream_entry[0] == 0 && stream_beat[0] >= 751);
+    tries = 0;
+    do begin
+      @(posedge clk);
+      #(reset_ns);
+      tries++;
+    end while (!(in_valid[0] && recon_ready && (tries > 3000 || in_valid[1] && source_ready)) && tries < 30000);
+    $display("[%0d] recon valid %0d ready %0d, source valid %0d ready %0d at beats %0d and %0d", cycle,
+             in_valid[0], recon_ready, in_valid[1], source_ready, stream_beat[0], stream_beat[1]);
+    if (!(in_valid[0] && recon_ready)) begin
+      fail("no reconstruction transfer in progress to reset");
+    end
+    rst_n = 1'b0;
+    sink_beat = 0;
+    $display("[%0d] rst_n asserted in mid-superblock", cycle);
+    core_reset_release(12);
+
+    // Check the ring kept its registers
+    check_status(-1);
+    ring_read(ADDR_WIDTH_LO, 8'(case_width8[0]), 8'hFF, value);
+    ring_read(ADDR_DAMPING, 8'(case_damping[0]), 8'hFF, value);
+
+    // The producers finish the old frame and start it again
+    wait_outputs(1, 0);
+
+    // Reset the core with a preset beat waiting
+    program_set(1, 1'b1);
+    wait_copied();
+    ready_budget = 2;
+    entry_go[2] = 1'b1;
+    wait (sink_index == 1 && sink_beat == 2 && preset_seen_valid);
+    wait_cycles(20);
+    if (!preset_valid) begin
+      fail("no preset beat waiting to reset");
+    end
+    core_reset_assert();
+    core_reset_release(12);
+    ready_budget = -1;
+    wait_outputs(2, 0);
+  endtask
+
+  // Ring reset in mid-stream
+  task automatic test_ring_reset();
+    logic [7:0] value;
+    int         frames;
+    int         sb_cycles;
+    int         select_cycles;
+    int         edge_number;
+    add_output(0);
+    add_output(0);
+    add_output(1);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(0, 1, 1'b1, 0, 0);
+    add_entry(1, 2, 1'b0, 0, 0);
+    inputs_blocked = 1'b1;
+    start_resets(20);
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+
+    // Assert the ring reset with a byte on ring_in and one on ring_out
+    wait (stream_entry[0] == 0 && stream_beat[0] >= 200);
+    ring_byte(8'h00, 8'h80, 8'hFF, edge_number);
+    ring_byte({1'b0, ADDR_STATUS}, {1'b0, ADDR_STATUS}, 8'hFF, edge_number);
+    #1.0;
+    if (!ring_out_valid) begin
+      fail("no byte on ring_out to reset");
+    end
+    ring_reset_pulse(4);
+
+    // Bytes at the first three edges after the release are dropped
+    ring_present(8'h00, 8'h00, 8'hFF, edge_number);
+    ring_byte({1'b1, ADDR_WIDTH_LO}, 8'h00, 8'hFF, edge_number);
+    ring_byte(8'h11, 8'h00, 8'hFF, edge_number);
+    if (edge_number != ring_release_edge + 3) begin
+      fail("the quiet window was not driven on the first three ring edges");
+    end
+    ring_read(ADDR_WIDTH_LO, 8'hF0, 8'hFF, value);
+    $display("[%0d] ring bytes in the quiet window ignored, the fourth edge taken", cycle);
+    check_reset_registers();
+
+    // The core finishes its frame and keeps its copy
+    wait_outputs(2, 0);
+    check_status(0);
+    frames_done = 2;
+
+    // Commit again and run another set
+    program_set(1, 1'b1);
+    wait_copied();
+    settle_ring();
+    read_figures(frames, sb_cycles, select_cycles);
+    entry_go[2] = 1'b1;
+    wait_outputs(3, 0);
+    frames_done = 3;
+    settle_ring();
+    read_figures(frames, sb_cycles, select_cycles);
+  endtask
+
+  // Register map, refused commits, copies between field bytes and enable
+  task automatic test_config();
+    logic [7:0] value;
+    int         frames;
+    int         sb_cycles;
+    int         select_cycles;
+    add_output(0);
+    add_output(0);
+    add_output(1);
+    add_entry(0, 0, 1'b0, 0, 0);
+    add_entry(0, 1, 1'b0, 0, 0);
+    add_entry(1, 2, 1'b0, 0, 0);
+    start_resets(20);
+    check_reset_registers();
+
+    // Mask each field and serve unknown addresses
+    ring_write(7'h01, 8'hFF);
+    ring_write(7'h03, 8'hFE);
+    ring_write(ADDR_DAMPING, 8'hFD);
+    ring_write(ADDR_CONTROL, 8'hFE);
+    ring_write(7'h20, 8'h5A);
+    ring_read(7'h7F, 8'h00, 8'hFF, value);
+    ring_read(ADDR_COMMIT, 8'h00, 8'hFF, value);
+
+    // Pass packets for other nodes
+    ring_transfer(8'h02, {1'b1, ADDR_LAMBDA_LO}, 8'h33, 8'h01, 8'h33, 8'hFF, value);
+    ring_transfer(8'h85, {1'b1, ADDR_LAMBDA_LO}, 8'h44, 8'h85, 8'h44, 8'hFF, value);
+    ring_transfer(8'h80, {1'b0, ADDR_STATUS}, 8'h66, 8'h80, 8'h66, 8'hFF, value);
+    ring_read(ADDR_LAMBDA_LO, 8'h00, 8'hFF, value);
+    $display("[%0d] masks, unknown addresses and passed packets as specified", cycle);
+
+    // Refuse zero sizes and 513 superblocks
+    program_size(0, 8);
+    ring_write(ADDR_COMMIT, 8'h00);
+    check_status(0);
+    program_size(8, 0);
+    ring_write(ADDR_COMMIT, 8'h00);
+    check_status(0);
+    program_size(216, 152);
+    ring_write(ADDR_COMMIT, 8'h00);
+    check_status(0);
+
+    // Accept 512 superblocks
+    program_size(256, 128);
+    ring_write(ADDR_COMMIT, 8'h00);
+    check_status(-1);
+    wait_copied();
+    $display("[%0d] zero sizes and 513 superblocks refused, 512 accepted", cycle);
+
+    // Refuse 513 again and keep the set before it
+    program_set(0, 1'b1);
+    wait_copied();
+    program_size(216, 152);
+    ring_write(ADDR_COMMIT, 8'h00);
+    check_status(1);
+    ring_read(7'h00, 8'd216, 8'hFF, value);
+    entry_go[0] = 1'b1;
+    wait_outputs(1, 0);
+
+    // Copies while the shadow set is part written take the committed set
+    program_size(case_width8[1], case_height8[1]);
+    ring_write(ADDR_DAMPING, 8'(case_damping[1]));
+    ring_write(ADDR_LAMBDA_HI, 8'h01);
+    ring_idle(60);
+    check_status(1);
+    entry_go[1] = 1'b1;
+    wait_outputs(2, 0);
+    ring_write(ADDR_LAMBDA_LO, 8'(case_lambda[1]));
+    ring_write(ADDR_LAMBDA_HI, 8'(case_lambda[1] / 256));
+
+    // Commit with enable clear, then set it
+    ring_write(ADDR_CONTROL, 8'h00);
+    ring_write(ADDR_COMMIT, 8'h00);
+    wait_copied();
+    inputs_blocked = 1'b1;
+    outputs_blocked = 1'b1;
+    entry_go[2] = 1'b1;
+    wait_cycles(3000);
+    $display("[%0d] enable clear: no beat taken in 3000 cycles", cycle);
+    ring_write(ADDR_CONTROL, 8'h01);
+    ring_write(ADDR_COMMIT, 8'h00);
+    inputs_blocked = 1'b0;
+    outputs_blocked = 1'b0;
+    wait_outputs(3, 0);
+    frames_done = 3;
+    settle_ring();
+    read_figures(frames, sb_cycles, select_cycles);
+  endtask
+
+  // Long and short back-pressure on the preset port
+  task automatic test_preset_hold();
+    int frames;
+    int sb_cycles;
+    int select_cycles;
+    add_output(0);
+    add_output(0);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(0, 1, 1'b1, 0, 0);
+    ready_mode = READY_LOW;
+    inputs_blocked = 1'b1;
+    start_resets(20);
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+    wait (preset_seen_valid);
+    $display("[%0d] first preset beat waiting, preset_ready held low", cycle);
+    wait_cycles(60000);
+    $display("[%0d] single-cycle drops of preset_ready", cycle);
+    ready_mode = READY_DROPS;
+    wait_outputs(2, 20000);
+    frames_done = 2;
+    settle_ring();
+    read_figures(frames, sb_cycles, select_cycles);
+  endtask
+
+  // Watchdog
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_limit));
+    #1;
+    while (cycle < watchdog_limit) begin
+      #(period_ns * 1000.0);
+    end
+    fail($sformatf("watchdog: %0d cycles", watchdog_limit));
+  end
+
+  // Run the selected test
+  string test_cases [$];
+  bit    test_started = 1'b0;
+  bit    test_done = 1'b0;
+
+  initial begin
+    stall_percent[0] = 0;
+    stall_percent[1] = 0;
+    in_take[0] = 1'b0;
+    in_take[1] = 1'b0;
+    stream_beat[0] = 0;
+    stream_beat[1] = 0;
+    void'($value$plusargs("test=%s", test_name));
+    $display("[0] test %s", test_name);
+    case (test_name)
+      "workload":     test_cases = '{"workload"};
+      "stalls":       test_cases = '{"workload"};
+      "back_to_back": test_cases = '{"workload", "second"};
+      "sizes":        test_cases = '{"one", "three", "edge"};
+      "directions":   test_cases = '{"directions"};
+      "core_reset":   test_cases = '{"workload", "one"};
+      "ring_reset":   test_cases = '{"one", "noisy"};
+      "config":       test_cases = '{"one", "directions"};
+      "preset_hold":  test_cases = '{"workload"};
+      default:        fail({"unknown test ", test_name});
+    endcase
+    void'($value$plusargs("case=%s", test_cases[0]));
+    foreach (test_cases[i]) begin
+      load_case(i, test_cases[i]);
+    end
+    test_started = 1'b1;
+    wait (test_done);
+    finish_run();
+  end
+
+  // Keep each test in its own process
+  initial begin
+    wait (test_started);
+    case (test_name)
+      "workload": begin
+        test_workload();
+        test_done = 1'b1;
+      end
+      "stalls": begin
+        test_stalls();
+        test_done = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  initial begin
+    wait (test_started);
+    case (test_name)
+      "back_to_back": begin
+        test_back_to_back();
+        test_done = 1'b1;
+      end
+      "sizes": begin
+        test_sizes();
+        test_done = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  initial begin
+    wait (test_started);
+    case (test_name)
+      "directions": begin
+        test_single();
+        test_done = 1'b1;
+      end
+      "core_reset": begin
+        test_core_reset();
+        test_done = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ring_reset") begin
+      test_ring_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "config") begin
+      test_config();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "preset_hold") begin
+      test_preset_hold();
+      test_done = 1'b1;
+    end
+  end
+
+endmodule
