@@ -30,6 +30,8 @@ module cdef_search #(
 );
 
   logic                core_rst_n;
+  logic                west_rst_n;
+  logic                east_rst_n;
   logic                ring_sync_rst_n;
   logic                clk_datapath;
   logic                clk_select;
@@ -93,6 +95,28 @@ module cdef_search #(
     .async_rst_n (rst_n),
     .scan_mode   (scan_mode),
     .sync_rst_n  (core_rst_n)
+  );
+
+  // Gate the port handshakes from synchronisers of their own
+  // The core reset fans out to every register, so the ready and valid gates
+  // take copies that are placed at their edges. Each releases with the
+  // core's, and the handshakes behind them are low for many cycles after.
+  cdef_reset_sync #(
+    .STAGES (2)
+  ) u_west_reset (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .scan_mode   (scan_mode),
+    .sync_rst_n  (west_rst_n)
+  );
+
+  cdef_reset_sync #(
+    .STAGES (2)
+  ) u_east_reset (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .scan_mode   (scan_mode),
+    .sync_rst_n  (east_rst_n)
   );
 
   // Three stages hold the ring in reset for the first three ring_clk edges
@@ -256,9 +280,9 @@ module cdef_search #(
   );
 
   // Drop readies and valids as soon as their reset asserts
-  assign recon_ready    = front_recon_ready && core_rst_n;
-  assign source_ready   = front_source_ready && core_rst_n;
-  assign preset_valid   = selection_preset_valid && core_rst_n;
+  assign recon_ready    = front_recon_ready && west_rst_n;
+  assign source_ready   = front_source_ready && west_rst_n;
+  assign preset_valid   = selection_preset_valid && east_rst_n;
   assign ring_out_valid = ring_node_valid && ring_sync_rst_n;
 
   // Scan chains are stitched in the layout
