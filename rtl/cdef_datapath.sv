@@ -25,7 +25,7 @@ module cdef_datapath #(
   output logic                 row_done
 );
 
-  localparam int LANE_STAGES = 4;
+  localparam int LANE_STAGES = 6;
   localparam int TAG_WIDTH = 8;
 
   // Sweep the pairs
@@ -78,17 +78,17 @@ module cdef_datapath #(
   end
 
   // Decode the pair for the lanes
-  // The lanes adjust the primary strength a cycle ahead. Two pairs on is the
-  // right pair in every case that filters, and gives 0 across a take.
+  // Every lane copies the primary strength into a register of its own, so it
+  // is decoded two pairs on. That is the right pair in every case that
+  // filters, and gives 0 across a take.
   logic [3:0] primary_next;
-  logic       primary_zero;
   logic [2:0] secondary_strength;
   logic [1:0] secondary_log2;
   logic [2:0] damping_shift;
-  logic [2:0] secondary_shift;
+  logic       delta_load;
   always_ff @(posedge clk) begin
     primary_next <= 4'((sweep_pair + 6'd2) >> 2);
-    primary_zero <= (pair_next[5:2] == 4'd0);
+    delta_load <= (pair_next > 6'd2);
     case (pair_next[1:0])
       2'd0: begin
         secondary_strength <= 3'd0;
@@ -112,7 +112,6 @@ module cdef_datapath #(
   // Qualify the plane with the sweep, so that the staging buffer's unknown
   // state before the first group stays out of the lanes' strength registers
   assign damping_shift = 3'd3 + {1'b0, damping} - {2'b00, sweep_active && group_chroma};
-  assign secondary_shift = damping_shift - {1'b0, secondary_log2};
 
   // Filter lanes
   logic [LANES*16-1:0] errors;
@@ -127,11 +126,11 @@ module cdef_datapath #(
       .secondary_zero_taps (tap_secondary0[64*lane +: 64]),
       .scale               (strength_scale[5*lane +: 5]),
       .active              (sweep_active && group_active[lane]),
+      .delta_load          (delta_load),
       .primary_next        (primary_next),
       .damping_shift       (damping_shift),
-      .primary_zero        (primary_zero),
       .secondary_strength  (secondary_strength),
-      .secondary_shift     (secondary_shift),
+      .secondary_log2      (secondary_log2),
       .error               (errors[16*lane +: 16])
     );
   end

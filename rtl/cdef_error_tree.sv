@@ -12,10 +12,18 @@ module cdef_error_tree #(
   output logic [TAG_WIDTH-1:0]   tag_out
 );
 
+  // Add four nodes per registered level
+  // A four-input sum maps to carry-save adders and one carry-propagate
+  // adder, which is shorter than two adder levels in a row.
+  localparam int RADIX = 4;
+
   function automatic int level_count(input int leaves);
     int count;
+    int span;
     count = 0;
-    while ((1 << count) < leaves) begin
+    span = 1;
+    while (span < leaves) begin
+      span = span * RADIX;
       count++;
     end
     return count;
@@ -25,21 +33,16 @@ module cdef_error_tree #(
     int count;
     count = leaves;
     for (int i = 0; i < level; i++) begin
-      count = (count + 1) / 2;
+      count = (count + RADIX - 1) / RADIX;
     end
     return count;
-  endfunction
-
-  // Register every second adder level and the root
-  function automatic bit registered(input int level, input int levels);
-    return (level % 2 == 0) || (level == levels);
   endfunction
 
   localparam int LEVELS = level_count(LANES);
 
   for (genvar level = 0; level <= LEVELS; level++) begin : tree
     localparam int COUNT = node_count(LANES, level);
-    localparam int WIDTH = 16 + level;
+    localparam int WIDTH = 16 + 2 * level;
     logic [WIDTH-1:0] node [COUNT];
 
     if (level == 0) begin : leaves
@@ -48,23 +51,22 @@ module cdef_error_tree #(
       end
     end else begin : adders
       localparam int BELOW = node_count(LANES, level - 1);
-      logic [WIDTH-1:0] pair_sum [COUNT];
+      logic [WIDTH-1:0] group_sum [COUNT];
 
-      // Add neighbours, passing an odd one through
-      for (genvar i = 0; i < COUNT; i++) begin : pair
-        if (2*i + 1 < BELOW) begin : both
-          assign pair_sum[i] = WIDTH'(tree[level-1].node[2*i]) + WIDTH'(tree[level-1].node[2*i+1]);
-        end else begin : single
-          assign pair_sum[i] = WIDTH'(tree[level-1].node[2*i]);
+      // Add up to four neighbours
+      for (genvar i = 0; i < COUNT; i++) begin : group
+        always_comb begin
+          group_sum[i] = '0;
+          for (int j = 0; j < RADIX; j++) begin
+            if (RADIX * i + j < BELOW) begin
+              group_sum[i] = group_sum[i] + WIDTH'(tree[level-1].node[RADIX*i+j]);
+            end
+          end
         end
       end
 
-      if (registered(level, LEVELS)) begin : stage
-        always_ff @(posedge clk) begin
-          node <= pair_sum;
-        end
-      end else begin : direct
-        assign node = pair_sum;
+      always_ff @(posedge clk) begin
+        node <= group_sum;
       end
     end
   end
@@ -72,23 +74,21 @@ module cdef_error_tree #(
   assign sum = 21'(tree[LEVELS].node[0]);
 
   // Carry the tag alongside
-  localparam int STAGES = LEVELS / 2 + LEVELS % 2;
-
-  logic [TAG_WIDTH-1:0] tag_stage [STAGES];
+  logic [TAG_WIDTH-1:0] tag_stage [LEVELS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < STAGES; i++) begin
+      for (int i = 0; i < LEVELS; i++) begin
         tag_stage[i] <= '0;
       end
     end else begin
       tag_stage[0] <= tag_in;
-      for (int i = 1; i < STAGES; i++) begin
+      for (int i = 1; i < LEVELS; i++) begin
         tag_stage[i] <= tag_stage[i-1];
       end
     end
   end
 
-  assign tag_out = tag_stage[STAGES-1];
+  assign tag_out = tag_stage[LEVELS-1];
 
 endmodule
