@@ -22,14 +22,10 @@ module cdef_selection (
   logic          read_bank;
   logic [7:0]    read_row;
   logic [1:0]    read_luma_macro;
+  logic [3:0]    read_luma_word;
   logic [1:0]    read_chroma_macro;
-  logic [1:0]    data_luma_macro;
-  logic [3:0]    data_luma_word;
-  logic [1:0]    data_chroma_macro;
-  logic [15:0]   bank_a_luma;
-  logic [255:0]  bank_a_chroma;
-  logic [15:0]   bank_b_luma;
-  logic [255:0]  bank_b_chroma;
+  logic [15:0]   luma_data;
+  logic [255:0]  chroma_data;
   logic          result_start;
   logic [25:0]   result_error;
   logic [27:0]   result_cost;
@@ -50,14 +46,10 @@ module cdef_selection (
     .read_bank         (read_bank),
     .read_row          (read_row),
     .read_luma_macro   (read_luma_macro),
+    .read_luma_word    (read_luma_word),
     .read_chroma_macro (read_chroma_macro),
-    .data_luma_macro   (data_luma_macro),
-    .data_luma_word    (data_luma_word),
-    .data_chroma_macro (data_chroma_macro),
-    .bank_a_luma       (bank_a_luma),
-    .bank_a_chroma     (bank_a_chroma),
-    .bank_b_luma       (bank_b_luma),
-    .bank_b_chroma     (bank_b_chroma)
+    .luma_data         (luma_data),
+    .chroma_data       (chroma_data)
   );
 
   cdef_selector u_selector (
@@ -70,14 +62,10 @@ module cdef_selection (
     .read_bank         (read_bank),
     .read_row          (read_row),
     .read_luma_macro   (read_luma_macro),
+    .read_luma_word    (read_luma_word),
     .read_chroma_macro (read_chroma_macro),
-    .data_luma_macro   (data_luma_macro),
-    .data_luma_word    (data_luma_word),
-    .data_chroma_macro (data_chroma_macro),
-    .bank_a_luma       (bank_a_luma),
-    .bank_a_chroma     (bank_a_chroma),
-    .bank_b_luma       (bank_b_luma),
-    .bank_b_chroma     (bank_b_chroma),
+    .luma_data         (luma_data),
+    .chroma_data       (chroma_data),
     .result_start      (result_start),
     .result_error      (result_error),
     .result_cost       (result_cost),

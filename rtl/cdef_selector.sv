@@ -10,14 +10,10 @@ module cdef_selector (
   output logic          read_bank,
   output logic [7:0]    read_row,
   output logic [1:0]    read_luma_macro,
+  output logic [3:0]    read_luma_word,
   output logic [1:0]    read_chroma_macro,
-  output logic [1:0]    data_luma_macro,
-  output logic [3:0]    data_luma_word,
-  output logic [1:0]    data_chroma_macro,
-  input  logic [15:0]   bank_a_luma,
-  input  logic [255:0]  bank_a_chroma,
-  input  logic [15:0]   bank_b_luma,
-  input  logic [255:0]  bank_b_chroma,
+  input  logic [15:0]   luma_data,
+  input  logic [255:0]  chroma_data,
   output logic          result_start,
   output logic [25:0]   result_error,
   output logic [27:0]   result_cost,
@@ -30,12 +26,14 @@ module cdef_selector (
   input  logic          finish
 );
 
-  // Wait 8 cycles after a step's last scoring read, until the winner is
-  // final, and 5 after the update pass's last read, until its last
-  // write-back has landed. Both follow from the stages below. A
-  // write-back trails its read by 5 cycles, an odd number, so inside a
-  // pass it always meets a read of the other macro.
-  localparam logic [3:0] WINNER_WAIT = 4'd7;
+  // Wait 10 cycles after a step's last scoring read, until the winner is
+  // final, and 5 after the update pass's last read of the best so far,
+  // until its last write-back has landed. Both follow from the stages
+  // below. The best so far is read a cycle after the tables, because the
+  // luma word takes a registered cycle at its bank. A write-back trails
+  // its read by 5 cycles, an odd number, so inside a pass it always meets
+  // a read of the other macro.
+  localparam logic [3:0] WINNER_WAIT = 4'd9;
   localparam logic [3:0] WRITE_WAIT = 4'd4;
 
   localparam logic [22:0] INITIAL_WORD = {6'd0, 17'h1ffff};
@@ -68,6 +66,14 @@ module cdef_selector (
   logic [8:0]  r_row;
   logic [5:0]  r_pair;
   logic [1:0]  r_group;
+
+  logic        b_valid;
+  logic        b_update;
+  logic        b_first;
+  logic        b_last;
+  logic [8:0]  b_row;
+  logic [5:0]  b_pair;
+  logic [1:0]  b_group;
 
   logic        k_valid;
   logic        k_update;
@@ -109,18 +115,20 @@ module cdef_selector (
   logic        t2_valid;
   logic [5:0]  t2_pair;
   logic [1:0]  t2_group;
-  logic [25:0] t2_total [2];
-  logic [3:0]  t2_index [2];
-  logic [25:0] level2_total [4];
-  logic [3:0]  level2_index [4];
-  logic [25:0] level3_total [2];
-  logic [3:0]  level3_index [2];
+  logic [25:0] t2_total [4];
+  logic [3:0]  t2_index [4];
 
   logic        t3_valid;
   logic [5:0]  t3_pair;
   logic [1:0]  t3_group;
-  logic [25:0] t3_total;
-  logic [3:0]  t3_index;
+  logic [25:0] t3_total [2];
+  logic [3:0]  t3_index [2];
+
+  logic        t4_valid;
+  logic [5:0]  t4_pair;
+  logic [1:0]  t4_group;
+  logic [25:0] t4_total;
+  logic [3:0]  t4_index;
 
   logic        winner_final;
   logic [25:0] winner_total;
@@ -143,8 +151,10 @@ module cdef_selector (
   logic [1:0]  preset_code;
   logic        c2_valid;
   logic [25:0] c2_total;
-  logic [21:0] product_low;
-  logic [20:0] product_high;
+  logic [19:0] product_low;
+  logic [19:0] product_middle;
+  logic [18:0] product_high;
+  logic [26:0] signal_cost;
   logic        c3_valid;
   logic [25:0] c3_total;
   logic [27:0] c3_cost;
@@ -258,13 +268,14 @@ module cdef_selector (
   assign read_bank = row[8];
   assign read_row = row[7:0];
   assign read_luma_macro = pair[5:4];
+  assign read_luma_word = pair[3:0];
   assign read_chroma_macro = group;
 
   cdef_best_store u_best_store (
     .clk              (clk),
-    .read_even        (pair_read || (issue && step != 3'd0 && !row[0])),
-    .read_odd         (pair_read || (issue && step != 3'd0 && row[0])),
-    .read_address     (pair_read ? pair_address : row[8:1]),
+    .read_even        (pair_read || (r_valid && step != 3'd0 && !r_row[0])),
+    .read_odd         (pair_read || (r_valid && step != 3'd0 && r_row[0])),
+    .read_address     (pair_read ? pair_address : r_row[8:1]),
     .write_enable     (w_valid),
     .write_superblock (w_row),
     .write_word       (w_word),
@@ -290,35 +301,49 @@ module cdef_selector (
     r_group <= group;
   end
 
-  assign data_luma_macro = r_pair[5:4];
-  assign data_luma_word = r_pair[3:0];
-  assign data_chroma_macro = r_group;
-
-  // Capture the row from its bank
+  // Wait for the luma word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      k_valid <= 1'b0;
+      b_valid <= 1'b0;
     end else begin
-      k_valid <= r_valid;
+      b_valid <= r_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    k_update <= r_update;
-    k_first <= r_first;
-    k_last <= r_last;
-    k_row <= r_row;
-    k_pair <= r_pair;
-    k_group <= r_group;
-    k_luma <= r_row[8] ? bank_b_luma : bank_a_luma;
-    k_chroma <= r_row[8] ? bank_b_chroma : bank_a_chroma;
+    b_update <= r_update;
+    b_first <= r_first;
+    b_last <= r_last;
+    b_row <= r_row;
+    b_pair <= r_pair;
+    b_group <= r_group;
+  end
+
+  // Capture the row
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      k_valid <= 1'b0;
+    end else begin
+      k_valid <= b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    k_update <= b_update;
+    k_first <= b_first;
+    k_last <= b_last;
+    k_row <= b_row;
+    k_pair <= b_pair;
+    k_group <= b_group;
+    k_luma <= luma_data;
+    k_chroma <= chroma_data;
   end
 
   // Start the first step from the largest best so far
   always_ff @(posedge clk) begin
     if (step == 3'd0) begin
       k_word <= INITIAL_WORD;
-    end else if (r_row[0]) begin
+    end else if (b_row[0]) begin
       k_word <= odd_word;
     end else begin
       k_word <= even_word;
@@ -402,68 +427,64 @@ module cdef_selector (
     t1_index <= level1_index;
   end
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      if (t1_total[2*i] <= t1_total[2*i+1]) begin
-        level2_total[i] = t1_total[2*i];
-        level2_index[i] = t1_index[2*i];
-      end else begin
-        level2_total[i] = t1_total[2*i+1];
-        level2_index[i] = t1_index[2*i+1];
-      end
-    end
-    for (int i = 0; i < 2; i++) begin
-      if (level2_total[2*i] <= level2_total[2*i+1]) begin
-        level3_total[i] = level2_total[2*i];
-        level3_index[i] = level2_index[2*i];
-      end else begin
-        level3_total[i] = level2_total[2*i+1];
-        level3_index[i] = level2_index[2*i+1];
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       t2_valid <= 1'b0;
+      t3_valid <= 1'b0;
+      t4_valid <= 1'b0;
     end else begin
       t2_valid <= t1_valid;
+      t3_valid <= t2_valid;
+      t4_valid <= t3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     t2_pair <= t1_pair;
     t2_group <= t1_group;
-    t2_total <= level3_total;
-    t2_index <= level3_index;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      t3_valid <= 1'b0;
-    end else begin
-      t3_valid <= t2_valid;
+    for (int i = 0; i < 4; i++) begin
+      if (t1_total[2*i] <= t1_total[2*i+1]) begin
+        t2_total[i] <= t1_total[2*i];
+        t2_index[i] <= t1_index[2*i];
+      end else begin
+        t2_total[i] <= t1_total[2*i+1];
+        t2_index[i] <= t1_index[2*i+1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     t3_pair <= t2_pair;
     t3_group <= t2_group;
-    if (t2_total[0] <= t2_total[1]) begin
-      t3_total <= t2_total[0];
-      t3_index <= t2_index[0];
+    for (int i = 0; i < 2; i++) begin
+      if (t2_total[2*i] <= t2_total[2*i+1]) begin
+        t3_total[i] <= t2_total[2*i];
+        t3_index[i] <= t2_index[2*i];
+      end else begin
+        t3_total[i] <= t2_total[2*i+1];
+        t3_index[i] <= t2_index[2*i+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t4_pair <= t3_pair;
+    t4_group <= t3_group;
+    if (t3_total[0] <= t3_total[1]) begin
+      t4_total <= t3_total[0];
+      t4_index <= t3_index[0];
     end else begin
-      t3_total <= t2_total[1];
-      t3_index <= t2_index[1];
+      t4_total <= t3_total[1];
+      t4_index <= t3_index[1];
     end
   end
 
   // Keep the step's winner, replaced only by a smaller total
   always_ff @(posedge clk) begin
-    if (t3_valid && ((t3_pair == 6'd0 && t3_group == 2'd0) || t3_total < winner_total)) begin
-      winner_total <= t3_total;
-      winner_luma <= t3_pair;
-      winner_chroma <= {t3_group, t3_index};
+    if (t4_valid && ((t4_pair == 6'd0 && t4_group == 2'd0) || t4_total < winner_total)) begin
+      winner_total <= t4_total;
+      winner_luma <= t4_pair;
+      winner_chroma <= {t4_group, t4_index};
     end
   end
 
@@ -471,7 +492,7 @@ module cdef_selector (
     if (!rst_n) begin
       winner_final <= 1'b0;
     end else begin
-      winner_final <= t3_valid && t3_pair == 6'd63 && t3_group == 2'd3;
+      winner_final <= t4_valid && t4_pair == 6'd63 && t4_group == 2'd3;
     end
   end
 
@@ -540,12 +561,19 @@ module cdef_selector (
     end
   end
 
+  // Weigh the signalling in two cycles. The bits change only with the
+  // step, long before a winner needs them.
+  always_ff @(posedge clk) begin
+    product_low <= frame_lambda * signal_bits[3:0];
+    product_middle <= frame_lambda * signal_bits[7:4];
+    product_high <= frame_lambda * signal_bits[10:8];
+    signal_cost <= {7'd0, product_low} + {3'd0, product_middle, 4'd0} + {product_high, 8'd0};
+  end
+
   always_ff @(posedge clk) begin
     c2_total <= winner_total;
-    product_low <= frame_lambda * signal_bits[5:0];
-    product_high <= frame_lambda * signal_bits[10:6];
     c3_total <= c2_total;
-    c3_cost <= {2'd0, c2_total} + {6'd0, product_low} + {1'b0, product_high, 6'd0};
+    c3_cost <= {2'd0, c2_total} + {1'b0, signal_cost};
   end
 
   // Keep the cheapest set, ties to fewer presets
