@@ -60,19 +60,21 @@ module cdef_direction (
   logic         rotate_odd_row;
 
   cdef_sb_walker u_walker (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .restart     (restart),
-    .advance     (sb_advance),
-    .width8      (width8),
-    .height8     (height8),
-    .index       (),
-    .blocks_wide (blocks_wide),
-    .blocks_high (blocks_high),
-    .first_col   (),
-    .first_row   (),
-    .last_col    (),
-    .last_row    ()
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .restart       (restart),
+    .advance       (sb_advance),
+    .width8        (width8),
+    .height8       (height8),
+    .index         (),
+    .blocks_wide   (blocks_wide),
+    .blocks_high   (blocks_high),
+    .upcoming_wide (),
+    .upcoming_high (),
+    .first_col     (),
+    .first_row     (),
+    .last_col      (),
+    .last_row      ()
   );
 
   // Wait for the block row's pixel rows and for the next superblock
@@ -334,29 +336,34 @@ module cdef_direction (
   endfunction
 
   // Cost pipeline flags
-  logic        stage_valid [4];
-  logic        stage_first [4];
-  logic        stage_last [4];
+  logic        stage_valid [5];
+  logic        stage_first [5];
+  logic        stage_last [5];
+  logic [3:0]  stage_step [4];
   logic [5:0]  cost_index;
   logic        cost_parity;
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < 5; s++) begin
         stage_valid[s] <= 1'b0;
       end
     end else begin
       stage_valid[0] <= cost_active;
-      for (int s = 1; s < 4; s++) begin
+      for (int s = 1; s < 5; s++) begin
         stage_valid[s] <= stage_valid[s-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    stage_step[0] <= cost_step;
+    for (int s = 1; s < 4; s++) begin
+      stage_step[s] <= stage_step[s-1];
+    end
     stage_first[0] <= (cost_step == 4'd0);
     stage_last[0] <= (cost_step == 4'd14);
-    for (int s = 1; s < 4; s++) begin
+    for (int s = 1; s < 5; s++) begin
       stage_first[s] <= stage_first[s-1];
       stage_last[s] <= stage_last[s-1];
     end
@@ -372,44 +379,59 @@ module cdef_direction (
   generate
     for (genvar d = 0; d < 8; d++) begin : g_cost
       logic [10:0] magnitude;
-      logic [4:0]  code_0;
       logic [4:0]  code_1;
-      logic [4:0]  code_2;
+      logic [4:0]  code_3;
       logic [20:0] square;
+      logic [25:0] multiple_high;
+      logic [25:0] multiple_low;
       logic [25:0] multiple;
       logic [29:0] term;
-      logic [4:0]  step_code;
 
+      // Decode the weight from the step each stage carries
       always_comb begin
-        step_code = '0;
+        code_1 = '0;
+        code_3 = '0;
         for (int t = 0; t < 15; t++) begin
-          if (cost_step == 4'(t)) begin
-            step_code = weight_code(line_weight(d, t));
+          if (stage_step[1] == 4'(t)) begin
+            code_1 = weight_code(line_weight(d, t));
+          end
+          if (stage_step[3] == 4'(t)) begin
+            code_3 = weight_code(line_weight(d, t));
           end
         end
       end
 
       always_ff @(posedge clk) begin
         magnitude <= line_head[d][11] ? 11'(-line_head[d]) : line_head[d][10:0];
-        code_0 <= step_code;
         square <= 21'(magnitude) * 21'(magnitude);
-        code_1 <= code_0;
         case (code_1[3:2])
-          2'd0: multiple <= 26'({square, 5'd0}) + 26'({square, 1'b0}) + 26'(square);
-          2'd1: multiple <= 26'({square, 5'd0}) + 26'({square, 1'b0}) + 26'(square);
-          2'd2: multiple <= 26'({square, 4'd0}) + 26'({square, 2'd0}) + 26'(square);
-          default: multiple <= 26'({square, 4'd0}) - 26'(square);
+          2'd0: begin
+            multiple_high <= 26'({square, 5'd0});
+            multiple_low <= 26'({square, 1'b0}) + 26'(square);
+          end
+          2'd1: begin
+            multiple_high <= 26'({square, 5'd0});
+            multiple_low <= 26'({square, 1'b0}) + 26'(square);
+          end
+          2'd2: begin
+            multiple_high <= 26'({square, 4'd0});
+            multiple_low <= 26'({square, 2'd0}) + 26'(square);
+          end
+          default: begin
+            multiple_high <= 26'({square, 4'd0});
+            multiple_low <= 26'(0) - 26'(square);
+          end
         endcase
-        code_2 <= code_1;
-        if (!code_2[4]) begin
+        multiple <= multiple_high + multiple_low;
+        if (!code_3[4]) begin
           term <= '0;
-        end else if (code_2[3:2] == 2'd0) begin
-          term <= (30'(multiple) + 30'({multiple, 1'b0})) << code_2[1:0];
+        end else if (code_3[3:2] == 2'd0) begin
+          term <= (30'(multiple) + 30'({multiple, 1'b0})) << code_3[1:0];
         end else begin
-          term <= 30'(multiple) << code_2[1:0];
+          term <= 30'(multiple) << code_3[1:0];
         end
-        if (stage_valid[3]) begin
-          cost[d] <= stage_first[3] ? term : cost[d] + term;
+        if (stage_valid[4]) begin
+          cost[d] <= stage_first[4] ? term : cost[d] + term;
         end
       end
     end
@@ -436,7 +458,7 @@ module cdef_direction (
         winner_valid[s] <= 1'b0;
       end
     end else begin
-      winner_valid[0] <= stage_valid[3] && stage_last[3];
+      winner_valid[0] <= stage_valid[4] && stage_last[4];
       for (int s = 1; s < 5; s++) begin
         winner_valid[s] <= winner_valid[s-1];
       end
@@ -535,7 +557,7 @@ module cdef_direction (
     if (response_valid || row_valid) begin
       clock_request = 1'b1;
     end
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < 5; s++) begin
       if (stage_valid[s]) begin
         clock_request = 1'b1;
       end

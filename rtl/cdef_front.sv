@@ -81,7 +81,10 @@ module cdef_front #(
   logic [16:0]  row_widths;
   logic [16:0]  col_heights;
   logic [13:0]  sb_count;
+  logic [17:0]  edge_beats;
+  logic [17:0]  corner_beats;
 
+  // Take a cycle per stage, so the totals settle four cycles after the size changes
   always_ff @(posedge clk) begin
     total_width8 <= width8;
     total_height8 <= height8;
@@ -92,7 +95,9 @@ module cdef_front #(
     col_heights <= 17'(sb_cols) * 17'(total_height8);
     sb_count <= 14'(sb_rows) * 14'(sb_cols);
     source_total <= 18'(area8 * 20'd6);
-    recon_total <= 18'(area8 * 20'd6) + 18'({row_widths + col_heights, 2'b00}) + 18'(sb_count * 14'd3);
+    edge_beats <= 18'({row_widths + col_heights, 2'b00});
+    corner_beats <= 18'(sb_count * 14'd3);
+    recon_total <= source_total + edge_beats + corner_beats;
   end
 
   // Open the frame on the first port to see its first beat

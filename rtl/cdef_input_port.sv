@@ -26,89 +26,87 @@ module cdef_input_port (
   port_state_t state;
   port_state_t state_next;
   logic [17:0] beat_count;
-  logic [17:0] beat_count_next;
-  logic [1:0]  fill;
-  logic [1:0]  fill_next;
-  logic [127:0] entry_head;
-  logic [127:0] entry_tail;
+  logic        final_beat;
   logic        transfer;
-  logic        store;
+  logic        accept;
   logic        allow_next;
+
+  logic         pin_valid;
+  logic         pin_valid_next;
+  logic [127:0] pin_data;
+  logic         pin_move;
+  logic [1:0]   fill;
+  logic [1:0]   fill_next;
+  logic         write_slot;
+  logic         read_slot;
+  logic [127:0] entry [2];
 
   // Classify the incoming beat
   assign transfer = in_valid && in_ready;
   assign opened = transfer && (state == WAIT_FIRST) && in_first;
-  assign store = transfer && ((state == TAKING) || opened);
+  assign accept = (state == TAKING) || ((state == WAIT_FIRST) && in_first);
+  assign final_beat = (state == TAKING) ? (beat_count + 18'd1 == beat_total) : (beat_total == 18'd1);
 
   // Count the frame's beats
   always_comb begin
     state_next = state;
-    beat_count_next = beat_count;
     if (frame_end) begin
       state_next = WAIT_FIRST;
-      beat_count_next = '0;
-    end else begin
-      case (state)
-        WAIT_FIRST: begin
-          if (opened) begin
-            state_next = TAKING;
-            beat_count_next = 18'd1;
-          end
-        end
-        TAKING: begin
-          if (transfer) begin
-            beat_count_next = beat_count + 18'd1;
-          end
-        end
-        default: begin
-          state_next = FINISHED;
-        end
-      endcase
-      if ((state_next == TAKING) && (beat_count_next == beat_total)) begin
-        state_next = FINISHED;
-      end
+    end else if (state == FINISHED) begin
+      state_next = FINISHED;
+    end else if (transfer && accept) begin
+      state_next = final_beat ? FINISHED : TAKING;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_end) begin
+      beat_count <= '0;
+    end else if (transfer && accept) begin
+      beat_count <= beat_count + 18'd1;
+    end
+  end
+
+  // Register the beat at the pin, then move it into the skid buffer
+  assign pin_move = pin_valid && (fill != 2'd2);
+  assign pin_valid_next = in_ready ? (in_valid && accept) : (pin_valid && !pin_move);
+  assign fill_next = fill + {1'b0, pin_move} - {1'b0, out_take};
+
   // Decide whether the next cycle may take a beat
-  assign fill_next = fill + {1'b0, store} - {1'b0, out_take};
   assign allow_next = (state_next == TAKING) || ((state_next == WAIT_FIRST) && !frame_end && (frame_enable || frame_open));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= WAIT_FIRST;
-      beat_count <= '0;
+      pin_valid <= 1'b0;
       fill <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
       in_ready <= 1'b0;
     end else begin
       state <= state_next;
-      beat_count <= beat_count_next;
+      pin_valid <= pin_valid_next;
       fill <= fill_next;
-      in_ready <= allow_next && (fill_next != 2'd2);
+      write_slot <= write_slot ^ pin_move;
+      read_slot <= read_slot ^ out_take;
+      in_ready <= allow_next && !(pin_valid_next && (fill_next == 2'd2));
     end
   end
 
-  // Hold up to two beats
   always_ff @(posedge clk) begin
-    if (out_take) begin
-      if (store && (fill == 2'd1)) begin
-        entry_head <= in_data;
-      end else begin
-        entry_head <= entry_tail;
-      end
-      if (store && (fill == 2'd2)) begin
-        entry_tail <= in_data;
-      end
-    end else if (store) begin
-      if (fill == 2'd0) begin
-        entry_head <= in_data;
-      end else begin
-        entry_tail <= in_data;
-      end
+    if (in_ready) begin
+      pin_data <= in_data;
+    end
+  end
+
+  // Hold up to two beats behind the pin register
+  always_ff @(posedge clk) begin
+    if (pin_move) begin
+      entry[write_slot] <= pin_data;
     end
   end
 
   assign out_valid = (fill != 2'd0);
-  assign out_data = entry_head;
+  assign out_data = entry[read_slot];
 
 endmodule

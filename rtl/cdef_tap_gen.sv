@@ -64,6 +64,8 @@ module cdef_tap_gen #(
   logic        second_chroma;
   logic [5:0]  pixel_row;
   logic [5:0]  pixel_col;
+  logic [5:0]  pixel_row_step;
+  logic [5:0]  pixel_col_step;
   logic [5:0]  col_last;
   logic [5:0]  row_last;
   logic [6:0]  recon_row;
@@ -90,19 +92,21 @@ module cdef_tap_gen #(
   logic        group_end;
 
   cdef_sb_walker u_walker (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .restart     (restart),
-    .advance     (sb_advance),
-    .width8      (width8),
-    .height8     (height8),
-    .index       (sb_index),
-    .blocks_wide (blocks_wide),
-    .blocks_high (blocks_high),
-    .first_col   (sb_first_col),
-    .first_row   (sb_first_row),
-    .last_col    (sb_last_col),
-    .last_row    (sb_last_row)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .restart       (restart),
+    .advance       (sb_advance),
+    .width8        (width8),
+    .height8       (height8),
+    .index         (sb_index),
+    .blocks_wide   (blocks_wide),
+    .blocks_high   (blocks_high),
+    .upcoming_wide (),
+    .upcoming_high (),
+    .first_col     (sb_first_col),
+    .first_row     (sb_first_row),
+    .last_col      (sb_last_col),
+    .last_row      (sb_last_row)
   );
 
   // Size the current plane
@@ -158,10 +162,13 @@ module cdef_tap_gen #(
     return {region_row[1:0], address};
   endfunction
 
+  // Step the pixel position
+  assign pixel_row_step = pixel_row + 6'd1;
+  assign pixel_col_step = pixel_col + 6'd1;
+
   // Emit one pixel a cycle once its block direction and a free fill buffer are there
   assign store_parity = sb_index[0];
-  assign store_index = chroma ? {pixel_row[4:2], pixel_col[4:2]} : {pixel_row[5:3], pixel_col[5:3]};
-  assign direction_ready = chroma || ((block_parity == sb_index[0]) && (block_count > {1'b0, pixel_row[5:3], pixel_col[5:3]}));
+  assign direction_ready = chroma || ((block_parity == sb_index[0]) && (block_count > {1'b0, store_index}));
   assign emit = (state == WALK) && !group_pending && direction_ready;
   assign row_end = (pixel_col == col_last);
   assign plane_end = row_end && (pixel_row == row_last) && (!chroma || second_chroma);
@@ -182,6 +189,7 @@ module cdef_tap_gen #(
       drain_count <= 1'b0;
       lane <= '0;
       group_pending <= 1'b0;
+      store_index <= '0;
     end else begin
       if (group_take) begin
         group_pending <= 1'b0;
@@ -221,9 +229,11 @@ module cdef_tap_gen #(
             end
             if (row_end) begin
               pixel_col <= '0;
+              store_index[2:0] <= '0;
               state <= ROW_WAIT;
               if (pixel_row == row_last) begin
                 pixel_row <= '0;
+                store_index[5:3] <= '0;
                 if (!chroma) begin
                   chroma <= 1'b1;
                   second_chroma <= 1'b0;
@@ -237,10 +247,12 @@ module cdef_tap_gen #(
                   end
                 end
               end else begin
-                pixel_row <= pixel_row + 6'd1;
+                pixel_row <= pixel_row_step;
+                store_index[5:3] <= chroma ? pixel_row_step[4:2] : pixel_row_step[5:3];
               end
             end else begin
-              pixel_col <= pixel_col + 6'd1;
+              pixel_col <= pixel_col_step;
+              store_index[2:0] <= chroma ? pixel_col_step[4:2] : pixel_col_step[5:3];
               if (pixel_col[3:0] == 4'd15) begin
                 state <= LOAD;
                 step <= 4'd5;

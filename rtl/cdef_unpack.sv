@@ -32,6 +32,8 @@ module cdef_unpack #(
   logic [9:0]   sb_index;
   logic [3:0]   blocks_wide;
   logic [3:0]   blocks_high;
+  logic [3:0]   upcoming_wide;
+  logic [3:0]   upcoming_high;
   logic         sb_advance;
 
   logic [1:0]   plane;
@@ -40,25 +42,37 @@ module cdef_unpack #(
   logic [1:0]   beat_quad;
   logic [127:0] assembly;
 
+  logic [1:0]   plane_after;
+  logic [3:0]   wide_after;
+  logic [3:0]   high_after;
   logic [4:0]   quads;
-  logic [4:0]   quad_last;
-  logic [6:0]   row_last;
   logic [6:0]   row_offset;
   logic         single_quad;
+  logic [4:0]   quads_stay;
+  logic [4:0]   quads_after;
+  logic [6:0]   row_last_stay;
+  logic [6:0]   row_last_after;
+  logic [4:0]   quads_left;
+  logic [5:0]   quads_left2;
+  logic [6:0]   rows_left;
 
   logic [4:0]   col_at [5];
   logic [6:0]   row_at [5];
+  logic [4:0]   quads_left_at [5];
+  logic [6:0]   rows_left_at [5];
+  logic [3:0]   row_end_at;
+  logic [3:0]   plane_end_at;
   logic [3:0]   complete;
   logic         has_first;
   logic         has_second;
   logic [1:0]   first_at;
   logic [1:0]   second_at;
+  logic [2:0]   next_at;
   logic [4:0]   word_col;
   logic [6:0]   word_row;
   logic [6:0]   region_row;
   logic         row_end;
   logic         plane_end;
-  logic [2:0]   after_at;
 
   logic [127:0] rotated_current;
   logic [127:0] rotated_next;
@@ -71,54 +85,111 @@ module cdef_unpack #(
   logic [6:0]   pending_progress;
 
   cdef_sb_walker u_walker (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .restart     (restart),
-    .advance     (sb_advance),
-    .width8      (width8),
-    .height8     (height8),
-    .index       (sb_index),
-    .blocks_wide (blocks_wide),
-    .blocks_high (blocks_high),
-    .first_col   (),
-    .first_row   (),
-    .last_col    (),
-    .last_row    ()
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .restart       (restart),
+    .advance       (sb_advance),
+    .width8        (width8),
+    .height8       (height8),
+    .index         (sb_index),
+    .blocks_wide   (blocks_wide),
+    .blocks_high   (blocks_high),
+    .upcoming_wide (upcoming_wide),
+    .upcoming_high (upcoming_high),
+    .first_col     (),
+    .first_row     (),
+    .last_col      (),
+    .last_row      ()
   );
 
-  // Size the current plane in quads and rows
-  always_comb begin
-    if (plane == 2'd0) begin
-      quads = {blocks_wide, 1'b0} + 5'(BORDER);
-      row_last = {blocks_high, 3'b000} + 7'(4 * BORDER) - 7'd1;
-    end else begin
-      quads = {1'b0, blocks_wide} + 5'(BORDER);
-      row_last = {1'b0, blocks_high, 2'b00} + 7'(4 * BORDER) - 7'd1;
+  // Size a plane in quads and rows
+  function automatic logic [4:0] plane_quads(input logic [1:0] which, input logic [3:0] wide);
+    if (which == 2'd0) begin
+      return {wide, 1'b0} + 5'(BORDER);
     end
-    quad_last = quads - 5'd1;
-    row_offset = (plane == 2'd2) ? 7'(CR_OFFSET) : 7'd0;
-    single_quad = (quads == 5'd1);
+    return {1'b0, wide} + 5'(BORDER);
+  endfunction
+
+  function automatic logic [6:0] plane_row_last(input logic [1:0] which, input logic [3:0] high);
+    if (which == 2'd0) begin
+      return {high, 3'b000} + 7'(4 * BORDER) - 7'd1;
+    end
+    return {1'b0, high, 2'b00} + 7'(4 * BORDER) - 7'd1;
+  endfunction
+
+  // Prepare the sizes of the current and the next plane ahead of the step
+  assign plane_after = (plane == 2'd2) ? 2'd0 : plane + 2'd1;
+  assign wide_after = (plane == 2'd2) ? upcoming_wide : blocks_wide;
+  assign high_after = (plane == 2'd2) ? upcoming_high : blocks_high;
+  assign quads_stay = plane_quads(plane, blocks_wide);
+  assign quads_after = plane_quads(plane_after, wide_after);
+  assign row_last_stay = plane_row_last(plane, blocks_high);
+  assign row_last_after = plane_row_last(plane_after, high_after);
+
+  // Track the quads left in the row and the rows left in the plane
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      quads <= plane_quads(2'd0, blocks_wide);
+      quads_left <= plane_quads(2'd0, blocks_wide);
+      rows_left <= plane_row_last(2'd0, blocks_high);
+      row_offset <= 7'd0;
+      single_quad <= (plane_quads(2'd0, blocks_wide) == 5'd1);
+    end else if (go && plane_end) begin
+      quads <= quads_after;
+      quads_left <= quads_after;
+      rows_left <= row_last_after;
+      row_offset <= (plane_after == 2'd2) ? 7'(CR_OFFSET) : 7'd0;
+      single_quad <= (quads_after == 5'd1);
+    end else begin
+      quads <= quads_stay;
+      row_offset <= (plane == 2'd2) ? 7'(CR_OFFSET) : 7'd0;
+      single_quad <= (quads_stay == 5'd1);
+      if (go) begin
+        quads_left <= quads_left_at[next_at];
+        rows_left <= rows_left_at[next_at];
+      end else begin
+        quads_left <= quads_stay - quad_col;
+        rows_left <= row_last_stay - row;
+      end
+    end
   end
 
   // Place the quads of the beat on the plane
+  assign quads_left2 = {1'b0, quads_left} + {1'b0, quads};
+
   always_comb begin
     for (int j = 0; j < 5; j++) begin
-      logic [5:0] sum;
-      logic       wrap_once;
-      logic       wrap_twice;
-      sum = {1'b0, quad_col} + 6'(j);
-      wrap_once = (sum >= {1'b0, quads});
-      wrap_twice = (sum >= {quads, 1'b0});
+      logic wrap_once;
+      logic wrap_twice;
+      wrap_once = (6'(j) >= {1'b0, quads_left});
+      wrap_twice = (6'(j) >= quads_left2);
       if (single_quad) begin
         col_at[j] = '0;
         row_at[j] = row + 7'(j);
+        quads_left_at[j] = 5'd1;
+        rows_left_at[j] = rows_left - 7'(j);
+      end else if (wrap_twice) begin
+        col_at[j] = 5'(6'(j) - quads_left2);
+        row_at[j] = row + 7'd2;
+        quads_left_at[j] = 5'(quads_left2 + {1'b0, quads} - 6'(j));
+        rows_left_at[j] = rows_left - 7'd2;
+      end else if (wrap_once) begin
+        col_at[j] = 5'(j) - quads_left;
+        row_at[j] = row + 7'd1;
+        quads_left_at[j] = 5'(quads_left2 - 6'(j));
+        rows_left_at[j] = rows_left - 7'd1;
       end else begin
-        col_at[j] = 5'(sum - (wrap_once ? {1'b0, quads} : 6'd0) - (wrap_twice ? {1'b0, quads} : 6'd0));
-        row_at[j] = row + {6'd0, wrap_once} + {6'd0, wrap_twice};
+        col_at[j] = quad_col + 5'(j);
+        row_at[j] = row;
+        quads_left_at[j] = quads_left - 5'(j);
+        rows_left_at[j] = rows_left;
       end
     end
     for (int j = 0; j < 4; j++) begin
-      complete[j] = ((3'(j) + {1'b0, beat_quad}) <= 3'd3) && ((col_at[j][1:0] == 2'd3) || (col_at[j] == quad_last));
+      row_end_at[j] = single_quad || (6'(j + 1) == {1'b0, quads_left}) || (6'(j + 1) == quads_left2);
+      plane_end_at[j] = row_end_at[j] && (rows_left_at[j] == 7'd0);
+      complete[j] = ((3'(j) + {1'b0, beat_quad}) <= 3'd3)
+                    && (row_end_at[j] || ((6'(j) < {1'b0, quads_left}) && (2'(j) + quad_col[1:0] == 2'd3)));
     end
   end
 
@@ -141,9 +212,9 @@ module cdef_unpack #(
     word_col = col_at[{1'b0, first_at}];
     word_row = row_at[{1'b0, first_at}];
     region_row = row_offset + word_row;
-    row_end = (word_col == quad_last);
-    plane_end = has_first && row_end && (word_row == row_last);
-    after_at = 3'd4 - {1'b0, beat_quad};
+    row_end = row_end_at[first_at];
+    plane_end = has_first && plane_end_at[first_at];
+    next_at = (has_first && has_second) ? {1'b0, second_at} : 3'd4 - {1'b0, beat_quad};
   end
 
   // Rotate the beat onto the word slots
@@ -184,14 +255,10 @@ module cdef_unpack #(
         row <= '0;
         quad_col <= '0;
         beat_quad <= '0;
-      end else if (has_first && has_second) begin
-        beat_quad <= beat_quad + second_at;
-        row <= row_at[{1'b0, second_at}];
-        quad_col <= col_at[{1'b0, second_at}];
       end else begin
-        beat_quad <= '0;
-        row <= row_at[after_at];
-        quad_col <= col_at[after_at];
+        beat_quad <= (has_first && has_second) ? beat_quad + second_at : 2'd0;
+        row <= row_at[next_at];
+        quad_col <= col_at[next_at];
       end
     end
   end
