@@ -1,0 +1,178 @@
+# Implementation flow: synthesis with gatesyn, layout with laypnr, equivalence with eqcheck
+
+FLOW_THREADS ?= 4
+PYTHON ?= python3
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+SIGNOFF ?= signoff
+SIGNOFF_VARS ?=
+FLOW_HOME ?= /opt/orfs/flow
+
+LIB_BUILD := build/lib
+FLOW_BUILD := build/flow
+KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# The RTL file list, or the flow's own stub until the RTL is integrated
+RTL_LIST := $(if $(wildcard rtl/files.f),rtl/files.f,$(FLOW_BUILD)/stub/files.f)
+RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST))
+
+AGED_LIBS := $(foreach flavour,LVT SLVT RVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,$(LIB_BUILD)/asap7sc7p5t_$(family)_$(flavour)_SS_aged.lib))
+MEMORY_LIBS := $(foreach memory,fakeram7_256x256 fakeram_256x128 fakeram7_256x32,$(KIT_NLDM)/$(memory).lib)
+FLOW_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/rc.tcl
+STAMP := sh flow/stamp.sh
+LOG_CHECK := sh tools/log_check.sh
+
+export FLOW_HOME FLOW_THREADS
+export FLOW_DIR := flow
+export AGED_LIB_DIR := $(LIB_BUILD)
+export FUNC_SDC := constraints/func.sdc
+
+.PHONY: lib check-lib check-lib-fault synth floorplan place eqcheck early check-floorplan check-floorplan-fault \
+  check-flow-fault images ci-flow FORCE
+FORCE:
+
+# Aged slow library
+lib: $(LIB_BUILD)/aged.done
+
+$(LIB_BUILD)/inputs.sha: FORCE
+	@$(STAMP) $@ -s "$(KIT_NLDM)" flow/aged_lib.py
+
+$(LIB_BUILD)/aged.done: $(LIB_BUILD)/inputs.sha
+	$(PYTHON) flow/aged_lib.py --kit $(KIT_NLDM) --out $(LIB_BUILD) --factor 1.07
+	touch $@
+
+check-lib: lib
+	$(PYTHON) flow/check_aged_lib.py --kit $(KIT_NLDM) --aged $(LIB_BUILD) --factor 1.07
+
+# Show that the library check fails on a library scaled by 1.05
+check-lib-fault:
+	rm -rf $(LIB_BUILD)/fault
+	$(PYTHON) flow/aged_lib.py --kit $(KIT_NLDM) --out $(LIB_BUILD)/fault --factor 1.05 --flavours LVT
+	if $(PYTHON) flow/check_aged_lib.py --kit $(KIT_NLDM) --aged $(LIB_BUILD)/fault --flavours LVT \
+	  >$(LIB_BUILD)/fault/check.log 2>&1; then \
+	  echo "check-lib-fault: the check passed a library scaled by 1.05"; exit 1; fi
+	grep -m3 "FAIL" $(LIB_BUILD)/fault/check.log
+	echo "check-lib-fault: the check failed on the bad library, as it must"
+
+# Synthesis
+synth: $(FLOW_BUILD)/synth/cdef_search.v
+
+$(FLOW_BUILD)/synth/inputs.sha: $(LIB_BUILD)/aged.done FORCE
+	@$(STAMP) $@ -s "$$($(GATESYN) --version 2>&1 | head -1)" -s "threads $(FLOW_THREADS)" \
+	  tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(LIB_BUILD)/inputs.sha
+
+$(FLOW_BUILD)/synth/cdef_search.v: $(FLOW_BUILD)/synth/inputs.sha
+	mkdir -p $(@D)
+	SYNTH_OUT=$(@D) SYNTH_FILES=$(RTL_LIST) SYNTH_SDC=$(FUNC_SDC) \
+	  /usr/bin/time -f "stage synth: %e s wall, %M KB" $(GATESYN) tools/synth.tcl >$(@D)/synth.log 2>&1 \
+	  || (tail -30 $(@D)/synth.log; exit 1)
+	$(LOG_CHECK) $(@D)/synth.log
+	grep "^stage" $(@D)/synth.log
+	$(PYTHON) flow/count_cells.py $@ >$(@D)/cells_by_unit.txt
+	cat $(@D)/cells_by_unit.txt
+
+# Floorplan, power grid and scan swap
+floorplan: $(FLOW_BUILD)/floorplan/2_floorplan.odb
+
+$(FLOW_BUILD)/floorplan/inputs.sha: $(FLOW_BUILD)/synth/cdef_search.v FORCE
+	@$(STAMP) $@ -s "$$($(LAYPNR) -version 2>&1 | head -1)" -s "threads $(FLOW_THREADS)" \
+	  $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/check_macros.tcl \
+	  $(FUNC_SDC) $(RTL_FILES) $(FLOW_BUILD)/synth/cdef_search.v $(LIB_BUILD)/inputs.sha
+
+$(FLOW_BUILD)/floorplan/2_floorplan.odb: $(FLOW_BUILD)/floorplan/inputs.sha
+	mkdir -p $(@D)
+	STAGE_OUT=$(@D) SYNTH_NETLIST=$(FLOW_BUILD)/synth/cdef_search.v RTL_FILES="$(RTL_FILES)" \
+	  /usr/bin/time -f "stage floorplan: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/floorplan.tcl >$(@D)/floorplan.log 2>&1 \
+	  || (tail -30 $(@D)/floorplan.log; exit 1)
+	$(LOG_CHECK) $(@D)/floorplan.log
+	grep "^floorplan:\|^scan_swap:\|^stage" $(@D)/floorplan.log
+
+# Placement, scan stitch and placed timing
+place: $(FLOW_BUILD)/place/3_place.odb
+
+$(FLOW_BUILD)/place/inputs.sha: $(FLOW_BUILD)/floorplan/2_floorplan.odb FORCE
+	@$(STAMP) $@ -s "$$($(LAYPNR) -version 2>&1 | head -1)" -s "threads $(FLOW_THREADS)" \
+	  $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/check_macros.tcl flow/check_supplies.tcl \
+	  flow/report_timing.tcl $(FUNC_SDC) $(FLOW_BUILD)/floorplan/2_floorplan.odb
+
+$(FLOW_BUILD)/place/3_place.odb: $(FLOW_BUILD)/place/inputs.sha
+	mkdir -p $(@D)
+	STAGE_OUT=$(@D) FLOORPLAN_DB=$(FLOW_BUILD)/floorplan/2_floorplan.odb \
+	  /usr/bin/time -f "stage place: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/place.tcl >$(@D)/place.log 2>&1 \
+	  || (tail -30 $(@D)/place.log; exit 1)
+	$(LOG_CHECK) $(@D)/place.log
+	grep "^scan_stitch:\|^place:\|^report_timing:\|^check_\|^stage" $(@D)/place.log
+	cat $(@D)/paths_by_unit.txt
+
+# Floorplan and scan targets on the placed design
+CHECK_FLOORPLAN = FLOW_DIR=flow RTL_FILES="$(RTL_FILES)" $(LAYPNR) -threads 1 -exit flow/check_floorplan.tcl
+
+check-floorplan: $(FLOW_BUILD)/place/3_place.odb
+	CHECK_DEF=$(FLOW_BUILD)/place/3_place.def $(CHECK_FLOORPLAN) >$(FLOW_BUILD)/place/check_floorplan.log 2>&1 \
+	  || (grep "^check_floorplan" $(FLOW_BUILD)/place/check_floorplan.log; tail -5 $(FLOW_BUILD)/place/check_floorplan.log; exit 1)
+	grep "^check_floorplan" $(FLOW_BUILD)/place/check_floorplan.log
+
+# Show that the floorplan check fails on a DEF with luma macro table_a0 flipped
+check-floorplan-fault: $(FLOW_BUILD)/place/3_place.odb
+	mkdir -p $(FLOW_BUILD)/fault
+	sed -E '/u_table_a0[.]u_macro fakeram7_256x256/s/[)] FN [+]/) N +/' $(FLOW_BUILD)/place/3_place.def \
+	  >$(FLOW_BUILD)/fault/flipped.def
+	if CHECK_DEF=$(FLOW_BUILD)/fault/flipped.def $(CHECK_FLOORPLAN) >$(FLOW_BUILD)/fault/check_floorplan.log 2>&1; then \
+	  echo "check-floorplan-fault: the check passed a flipped macro"; exit 1; fi
+	grep "u_table_a0.*faces west, not east" $(FLOW_BUILD)/fault/check_floorplan.log
+	echo "check-floorplan-fault: the check failed on the flipped macro, as it must"
+
+# Show that the flow's own checks stop on an unconstrained endpoint, an
+# illegal macro and an unconnected supply pin
+check-flow-fault: $(FLOW_BUILD)/place/3_place.odb
+	mkdir -p $(FLOW_BUILD)/fault
+	PLACED_DB=$(FLOW_BUILD)/place/3_place.odb FAULT_OUT=$(FLOW_BUILD)/fault \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/fault_checks.tcl >$(FLOW_BUILD)/fault/fault_checks.log 2>&1 \
+	  || (grep "^fault_checks\|^check_\|rror" $(FLOW_BUILD)/fault/fault_checks.log; exit 1)
+	grep "^fault_checks" $(FLOW_BUILD)/fault/fault_checks.log
+
+# Equivalence of the stitched netlist with the RTL. eqcheck refuses paths
+# through a link and inputs in its own folder, so it runs in the real folder
+# with its inputs one level down.
+EQ_DIR = $(realpath $(FLOW_BUILD))/eqcheck
+EQ_BUDGET_S ?= 1800
+
+eqcheck: $(FLOW_BUILD)/eqcheck/pass
+
+$(FLOW_BUILD)/eqcheck/inputs.sha: $(FLOW_BUILD)/place/3_place.odb FORCE
+	@$(STAMP) $@ -s "$$($(EQCHECK) --version 2>&1 | head -1)" -s "budget $(EQ_BUDGET_S)" \
+	  tools/eqcheck.sh flow/strip_ports.py $(RTL_LIST) $(RTL_FILES) $(FLOW_BUILD)/place/3_place_logic.v
+
+$(FLOW_BUILD)/eqcheck/pass: $(FLOW_BUILD)/eqcheck/inputs.sha
+	rm -f $@
+	EQ_DIR=$(EQ_DIR) EQ_BUDGET_S=$(EQ_BUDGET_S) RTL_FILES="$(abspath $(RTL_FILES))" \
+	  NETLIST=$(abspath $(FLOW_BUILD)/place/3_place_logic.v) STAGES=$(abspath $(FLOW_BUILD)/synth/stages) \
+	  LIBS="$(abspath $(AGED_LIBS)) $(MEMORY_LIBS)" PYTHON=$(PYTHON) \
+	  /usr/bin/time -f "stage eqcheck: %e s wall, %M KB" sh tools/eqcheck.sh
+	touch $@
+
+# Early sign-off of the constraints and taps on the placed design
+early: $(FLOW_BUILD)/place/3_place.odb
+	$(SIGNOFF) run signoff/cdef_search.toml $(SIGNOFF_VARS) --early $(FLOW_BUILD)/place/3_place.def \
+	  --out $(FLOW_BUILD)/early -j $(FLOW_THREADS)
+
+# Pictures of the floorplan and the placement
+images: $(FLOW_BUILD)/place/3_place.odb
+	FLOW_DIR=flow IMAGE_DEF=$(FLOW_BUILD)/floorplan/2_floorplan.def IMAGE_PNG=$(FLOW_BUILD)/floorplan/floorplan.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl >$(FLOW_BUILD)/floorplan/image.log 2>&1
+	FLOW_DIR=flow IMAGE_DEF=$(FLOW_BUILD)/place/3_place.def IMAGE_PNG=$(FLOW_BUILD)/place/place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl >$(FLOW_BUILD)/place/image.log 2>&1
+
+# Everything CI needs from the flow, one stage at a time
+ci-flow:
+	$(MAKE) check-lib
+	$(MAKE) check-lib-fault
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fault
+	$(MAKE) check-flow-fault
+	$(MAKE) eqcheck
+	$(MAKE) early
