@@ -1,0 +1,116 @@
+# cdef_search functional mode
+
+# Times in ps and loads in fF, as the kit's Liberty gives them
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
+
+# Clocks
+create_clock -name clk -period 962 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test inputs held in functional operation
+set_case_analysis 0 [get_ports scan_mode]
+# Scan shift is off in functional operation, so SI paths are timed in shift mode only
+set_case_analysis 0 [get_ports scan_en]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Transition limits
+set_max_transition 90 [current_design]
+set_max_transition -clock_path 50 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so they take twice the cells' derate
+set memories [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+# Their setup and hold checks grow by the same 10%, so hold into them counts 55 ps
+set_timing_derate -early 1.10 -cell_check $memories
+set_timing_derate -late 1.10 -cell_check $memories
+
+# Port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Reconstruction interface
+set recon_inputs [get_ports {recon_valid recon_first recon_data[*]}]
+set_input_delay {*}$outside -max 430 $recon_inputs
+set_input_delay {*}$outside -min 0 $recon_inputs
+set_output_delay {*}$outside -max 400 [get_ports recon_ready]
+set_output_delay {*}$outside -min 0 [get_ports recon_ready]
+
+# Source interface
+set source_inputs [get_ports {source_valid source_first source_data[*]}]
+set_input_delay {*}$outside -max 480 $source_inputs
+set_input_delay {*}$outside -min 0 $source_inputs
+set_output_delay {*}$outside -max 400 [get_ports source_ready]
+set_output_delay {*}$outside -min 0 [get_ports source_ready]
+
+# Preset interface
+set preset_outputs [get_ports {preset_valid preset_last preset_data[*]}]
+set_input_delay {*}$outside -max 480 [get_ports preset_ready]
+set_input_delay {*}$outside -min 0 [get_ports preset_ready]
+set_output_delay {*}$outside -max 400 $preset_outputs
+set_output_delay {*}$outside -min 0 $preset_outputs
+
+# Scan ports, 45% of the period of their chain's clock. Chains 0 to 15 shift
+# on clk and chain 16 on ring_clk, as the layout stitches them.
+set scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+  scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
+  scan_in[14] scan_in[15]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+  scan_out[14] scan_out[15]}]
+set_input_delay {*}$outside -max 433 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 433 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+# Register ring interface, with the ring's scan chain
+set ring_outside [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[16]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[16]}]
+set_input_delay {*}$ring_outside -max 4500 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 4500 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Resets
+# rst_n is asynchronous at the port and feeds only the core reset synchroniser,
+# so bound its skew to the two stages to one core period instead of a budget
+set_max_delay 962 -ignore_clock_latency -from [get_ports rst_n]
+# The synchroniser stages settle any hold miss of the asynchronous rst_n
+set_false_path -hold -from [get_ports rst_n]
+# ring_rst_n is asynchronous at the port and feeds only the ring reset
+# synchroniser, so it gets the ring's port bound instead of a budget
+set_max_delay 4500 -ignore_clock_latency -from [get_ports ring_rst_n]
+# The synchroniser stages settle any hold miss of the asynchronous ring_rst_n
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# Crossings between clk and ring_clk
+# Ring to core: copy_ack passes a two-stage synchroniser and the transfer
+# register stays stable while copy_request is high, so bound the crossing to one
+# core period, well inside the synchroniser's two cycles
+set_max_delay 962 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Ring to core: a hold check across unrelated clocks has no meaning, and the
+# synchroniser or the handshake covers every such path
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Core to ring: copy_request passes a two-stage synchroniser and the core
+# holds its status stable while the request is high, so the same one-period bound holds
+set_max_delay 962 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Core to ring: a hold check across unrelated clocks has no meaning, and the
+# synchroniser or the handshake covers every such path
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
