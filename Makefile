@@ -1,0 +1,6 @@
+# cdef_search build
+
+include tools/flow.mk
+
+.PHONY: ci
+ci: ci-flow
