@@ -1,7 +1,7 @@
 // CDEF strength search engine
 
 module cdef_search #(
-  parameter int LANES = 16
+  parameter int LANES = 14
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -5,7 +5,7 @@
 module cdef_search_tb;
 
   // Must equal the default LANES of cdef_search
-  localparam int LANES = 16;
+  localparam int LANES = 14;
 
   localparam int SLOTS = 4;
   localparam int SLOT_BEATS = 2048;
