@@ -87,7 +87,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "Makefile",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]

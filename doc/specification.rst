@@ -252,7 +252,11 @@ Units
 
 ``LANES`` is a parameter from 14 to 20, planned at 16. It is set after
 the first synthesis to the count that brings the block nearest 50,000
-standard cells, and this document records the count once it is chosen.
+standard cells. At 16 lanes synthesis gave 109,940 cells, 2,293 of them
+in each lane, so every lane count lies above the estimate and 14 lanes
+comes nearest, at about 105,300 cells. ``LANES`` is therefore 14. The
+count by unit and the reasoning are in the run record on setting
+``LANES``.
 
 Memories
 --------
@@ -501,16 +505,30 @@ kit's ``DFFASRHQNx1``.
      - ``rst_n``
      - ``clk``
      - 2
+   * - ``u_west_reset``
+     - ``rst_n``
+     - ``clk``
+     - 2
+   * - ``u_east_reset``
+     - ``rst_n``
+     - ``clk``
+     - 2
    * - ``u_ring_reset``
      - ``ring_rst_n``
      - ``ring_clk``
      - 3
 
 The third stage of the ring synchroniser gives the ring master's quiet
-time of three ``ring_clk`` cycles after a ring reset. ``recon_ready``,
-``source_ready`` and ``preset_valid`` are ANDed with the core's
-synchronised reset and ``ring_out_valid`` with the ring's, so each falls
-as soon as its reset is asserted. Because the flops reset synchronously,
+time of three ``ring_clk`` cycles after a ring reset. ``recon_ready`` and
+``source_ready`` are ANDed with the output of ``u_west_reset``,
+``preset_valid`` with that of ``u_east_reset`` and ``ring_out_valid``
+with the ring's, so each falls as soon as its reset is asserted. The two
+port copies of the core synchroniser are placed at their edges, because
+the core's own synchronised reset reaches some 20,000 registers through a
+buffer tree that is too slow for a port budget. They release on the same
+edge as the core's, and a copy that releases a cycle apart is harmless,
+because the readies and ``preset_valid`` stay low for many cycles after a
+core reset. Because the flops reset synchronously,
 the clock of a domain must run while its reset is asserted.
 
 Clock gates sit behind ``cdef_clock_gate``, a wrapper around the kit's
