@@ -1,0 +1,47 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at ``SS_aged``
+in mode ``func``. Placed runs use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - ``place_1``
+     - bc98656
+     - placement
+     - -249.1
+     - -78,817
+     - +5.6
+     - not routed
+     - not routed
+     - 59.7% of 119,832 um2
+   * - ``place_2``
+     - c739631
+     - placement
+     - +40.4
+     - 0
+     - +7.7
+     - not routed
+     - not routed
+     - 59.8% of 120,911 um2
+   * - ``place_3``
+     - 570bb16
+     - placement
+     - +38.4
+     - 0
+     - +4.0
+     - not routed
+     - not routed
+     - 59.6% of 120,911 um2
+
+``lanes.rst`` records how ``LANES`` was set.
