@@ -75,7 +75,8 @@
       "+test=config",
       "+test=preset_hold",
       "+test=stalls +seed=2 +case=noisy",
-      "+test=stalls +seed=3 +case=edge"
+      "+test=stalls +seed=3 +case=edge",
+      "+test=impulses"
     ]
   },
   "spec": "doc/specification.rst",

@@ -99,8 +99,11 @@ stitched in the layout.
 
 A transfer takes place on a rising edge of ``clk`` at which both valid and
 ready are high. A valid output stays high, with its data unchanged, until
-the transfer. Ready outputs can rise and fall in any cycle and do not
-depend combinationally on the valid inputs.
+the transfer. Ready outputs do not depend combinationally on the valid
+inputs. While the engine waits for a frame's first beat and holds a
+committed set with enable set, both input readies stay high, so beats
+ahead of a frame are discarded at full rate. Inside a frame a ready can
+rise and fall in any cycle.
 
 Frame geometry
 --------------
@@ -252,6 +255,10 @@ A packet is three bytes:
    * - 2
      - 7:0
      - Data
+
+``ring_out_data`` holds the last byte passed on while
+``ring_out_valid`` is low, and reads zero after a ring reset until the
+next byte.
 
 A node passes a packet with done set unchanged. A packet with done clear
 and a hop count above zero is passed on with the hop count less one. A
@@ -406,6 +413,9 @@ Ring reset (``ring_rst_n``) alone:
 
 First cycle after a core reset ends: the input readies and
 ``preset_valid`` are low, so a beat presented there is not transferred.
+When the ring already holds a committed set with enable set, the input
+readies rise within 60 ns (six ``ring_clk`` cycles) of the end of a core
+reset, the time of at most two copy handshakes.
 
 Where requests meet
 -------------------

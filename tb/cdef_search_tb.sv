@@ -8,12 +8,13 @@ module cdef_search_tb;
   localparam int LANES = 14;
 
   localparam int SLOTS = 4;
-  localparam int SLOT_BEATS = 2048;
+  localparam int SLOT_BEATS = 4096;
   localparam int SLOT_OUTPUTS = 64;
   localparam int MAX_ENTRIES = 8;
   localparam int MAX_OUTPUTS = 8;
   localparam int RING_SLOTS = 64;
   localparam logic [127:0] BEAT_FILL = {4{32'h5AC3_A53C}};
+  localparam int COPY_RING_CYCLES = 6;
 
   // Clocks and resets
   real         period_ns = 0.962;
@@ -133,6 +134,9 @@ module cdef_search_tb;
   logic [63:0] preset_waiting_data;
   bit          core_reset_seen;
   bit          core_first_cycle;
+  int          release_cycle = -1;
+  int          ready_delay = -1;
+  int          discard_watch [2] = '{0, 0};
 
   // Ring master state
   int          ring_edge = 0;
@@ -142,6 +146,8 @@ module cdef_search_tb;
   logic [7:0]  ring_exp_byte [RING_SLOTS];
   logic [7:0]  ring_exp_mask [RING_SLOTS];
   logic [7:0]  ring_got [RING_SLOTS];
+  bit          ring_hold_known = 1'b0;
+  logic [7:0]  ring_hold_byte = 8'h00;
 
   // Register model of the ring
   logic [7:0]  shadow [8];
@@ -234,6 +240,24 @@ module cdef_search_tb;
         fail("ready or valid high while rst_n is asserted");
       end
 
+      // Time the readies after a core reset
+      if (rst_n && release_cycle >= 0 && ready_delay < 0 && (recon_ready || source_ready)) begin
+        ready_delay = cycle - release_cycle;
+      end
+
+      // Discard at full rate from the ready's rise to the first-flagged beat
+      for (int port = 0; port < 2; port++) begin
+        if (discard_watch[port] == 2 && in_valid[port] && !in_take[port]) begin
+          fail($sformatf("%s_ready fell while the port discards beats ahead of a frame", port_name(port)));
+        end
+        if (discard_watch[port] == 1 && in_take[port]) begin
+          discard_watch[port] = 2;
+        end
+        if (!rst_n || (in_take[port] && in_first[port])) begin
+          discard_watch[port] = 0;
+        end
+      end
+
       if (core_first_cycle) begin
         core_first_cycle = 1'b0;
         if (recon_ready || source_ready || preset_valid) begin
@@ -283,6 +307,7 @@ module cdef_search_tb;
 
   initial forever begin
     @(negedge ring_rst_n);
+    ring_hold_known = 1'b0;
     #0.02;
     if (ring_out_valid) begin
       fail("ring_out_valid did not fall with ring_rst_n");
@@ -544,7 +569,33 @@ module cdef_search_tb;
     #(reset_ns);
     rst_n = 1'b1;
     core_first_cycle = 1'b1;
+    release_cycle = cycle;
+    ready_delay = -1;
+    discard_watch[0] = 1;
+    discard_watch[1] = 1;
     $display("[%0d] rst_n released", cycle);
+  endtask
+
+  // Time the first copy after a core reset
+  // The core reset falls during a frame, so no handshake is in flight and the
+  // first copy takes a single request and acknowledge. The readies must rise
+  // within COPY_RING_CYCLES ring_clk cycles, which two handshakes exceed.
+  task automatic check_ready_delay();
+    int waited;
+    waited = 0;
+    while (ready_delay < 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 5000) begin
+        fail("no input ready within 5000 cycles of the core reset's release");
+      end
+    end
+    $display("[%0d] readies rose %0d cycles (%.1f ns) after the core reset's release", cycle, ready_delay,
+             ready_delay * period_ns);
+    if (ready_delay * period_ns > COPY_RING_CYCLES * 10.0) begin
+      fail($sformatf("readies rose %.1f ns after the release, beyond one copy handshake (%0d ring_clk cycles)",
+                     ready_delay * period_ns, COPY_RING_CYCLES));
+    end
   endtask
 
   // Ring monitor
@@ -572,6 +623,13 @@ module cdef_search_tb;
         fail($sformatf("ring byte %h after ring edge %0d, expected %h (mask %h)", ring_out_data, ring_edge,
                        ring_exp_byte[slot], ring_exp_mask[slot]));
       end
+      // Hold the last byte while ring_out_valid is low
+      if (ring_rst_n && !ring_out_valid && ring_hold_known && ring_out_data !== ring_hold_byte) begin
+        fail($sformatf("ring_out_data changed from %h to %h with ring_out_valid low after ring edge %0d",
+                       ring_hold_byte, ring_out_data, ring_edge));
+      end
+      ring_hold_byte = ring_out_data;
+      ring_hold_known = ring_rst_n;
       ring_got[slot] = ring_out_data;
       ring_exp_valid[slot] = 1'b0;
     end
@@ -771,6 +829,19 @@ module cdef_search_tb;
     $display("[%0d] FRAMES %0d, SB_CYCLES %0d, SELECT_CYCLES %0d", cycle, frames, sb_cycles, select_cycles);
   endtask
 
+  // Read the figures again, which must not change during a frame
+  task automatic check_figures_held(input int sb_cycles, input int select_cycles);
+    logic [7:0] value;
+    ring_read(ADDR_FRAMES, 8'(frames_done), 8'hFF, value);
+    for (int i = 0; i < 2; i++) begin
+      ring_read(ADDR_SB_CYCLES + 7'(i), 8'(sb_cycles >> (8 * i)), 8'hFF, value);
+    end
+    for (int i = 0; i < 3; i++) begin
+      ring_read(ADDR_SELECT_CYCLES + 7'(i), 8'(select_cycles >> (8 * i)), 8'hFF, value);
+    end
+    $display("[%0d] figures of the last frame held in mid-frame", cycle);
+  endtask
+
   // Let the core pass its figures to the ring
   task automatic settle_ring();
     ring_idle(40);
@@ -961,6 +1032,8 @@ module cdef_search_tb;
         program_set(frame + 1, 1'b1);
         wait_copied();
         entry_go[frame + 1] = 1'b1;
+        wait (stream_entry[0] == frame + 1 && stream_beat[0] >= 60);
+        check_figures_held(sb_cycles, select_cycles);
       end
     end
   endtask
@@ -981,6 +1054,33 @@ module cdef_search_tb;
     settle_ring();
     read_figures(frames, sb_cycles, select_cycles);
     check_figures(0, 0, sb_cycles, select_cycles, 1'b1);
+  endtask
+
+  // Short superblocks, the impulses frame and then the strip
+  task automatic test_impulses();
+    int frames;
+    int sb_cycles;
+    int select_cycles;
+    add_output(0);
+    add_output(1);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(1, 1, 1'b0, 2, 3);
+    inputs_blocked = 1'b1;
+    start_resets(20);
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+    for (int frame = 0; frame < 2; frame++) begin
+      wait_outputs(frame + 1, 0);
+      frames_done = frame + 1;
+      settle_ring();
+      read_figures(frames, sb_cycles, select_cycles);
+      check_figures(frame, frame, sb_cycles, select_cycles, 1'b0);
+      if (frame == 0) begin
+        program_set(1, 1'b1);
+        wait_copied();
+        entry_go[1] = 1'b1;
+      end
+    end
   endtask
 
   // Core reset in mid-traffic and during the preset list
@@ -1022,6 +1122,7 @@ module cdef_search_tb;
     sink_beat = 0;
     $display("[%0d] rst_n asserted in mid-superblock", cycle);
     core_reset_release(12);
+    check_ready_delay();
 
     // Check the ring kept its registers
     check_status(-1);
@@ -1043,6 +1144,7 @@ module cdef_search_tb;
     end
     core_reset_assert();
     core_reset_release(12);
+    check_ready_delay();
     ready_budget = -1;
     wait_outputs(2, 0);
   endtask
@@ -1097,6 +1199,12 @@ module cdef_search_tb;
     settle_ring();
     read_figures(frames, sb_cycles, select_cycles);
     entry_go[2] = 1'b1;
+
+    // Reset the ring again in mid-frame, with figures in the core
+    wait (stream_entry[0] == 2 && stream_beat[0] >= 200);
+    ring_reset_pulse(4);
+    ring_idle(4);
+    check_reset_registers();
     wait_outputs(3, 0);
     frames_done = 3;
     settle_ring();
@@ -1166,6 +1274,7 @@ module cdef_search_tb;
     program_size(case_width8[1], case_height8[1]);
     ring_write(ADDR_DAMPING, 8'(case_damping[1]));
     ring_write(ADDR_LAMBDA_HI, 8'h01);
+    ring_read(ADDR_LAMBDA_HI, 8'h01, 8'hFF, value);
     ring_idle(60);
     check_status(1);
     entry_go[1] = 1'b1;
@@ -1251,6 +1360,7 @@ module cdef_search_tb;
       "ring_reset":   test_cases = '{"one", "noisy"};
       "config":       test_cases = '{"one", "directions"};
       "preset_hold":  test_cases = '{"workload"};
+      "impulses":     test_cases = '{"impulses", "strip"};
       default:        fail({"unknown test ", test_name});
     endcase
     void'($value$plusargs("case=%s", test_cases[0]));
@@ -1328,6 +1438,14 @@ module cdef_search_tb;
     wait (test_started);
     if (test_name == "preset_hold") begin
       test_preset_hold();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "impulses") begin
+      test_impulses();
       test_done = 1'b1;
     end
   end
