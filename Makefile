@@ -2,5 +2,13 @@
 
 include tools/flow.mk
 
-.PHONY: ci
-ci: ci-flow
+# Continuous integration: the function checks of sign-off, then the flow
+# through placement with its own checks, equivalence and the early run
+.PHONY: ci ci-function
+ci: ci-function ci-flow
+
+ci-function:
+	signoff run signoff/cdef_search.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# Own checks of the layout, where present
+-include tools/checks.mk
