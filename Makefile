@@ -7,7 +7,7 @@ include tools/flow.mk
 .PHONY: ci ci-function
 ci: ci-function ci-flow
 
-ci-function:
+ci-function: lib
 	signoff run signoff/cdef_search.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # Own checks of the layout, where present
