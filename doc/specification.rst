@@ -708,6 +708,38 @@ With about 9,000 um2 of standard cells the block needs
      - 305.5
      -
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at ``LANES`` = 14. Its scan netlist has 15,758.9 um2 of
+standard cells with each of its 21,043 flops at the ``SDFHx1`` area, so
+the block needs ``(15,758.9 + 51,008.2) / 0.56 = 119,227`` um2. The
+height stays at 350.46 um (1,298 rows of 0.27 um, four 84.24 um macro
+pitches and the rows above and below them), which gives a width of
+340.20 um, rounded up to the site grid of 0.054 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Outline
+     - 340.254 x 350.460 um
+   * - Core area
+     - 119,245 um2
+   * - Macro area
+     - 51,008.2 um2 (estimate from the SRAM abstracts)
+   * - Standard cells at the scan area
+     - 15,758.9 um2
+   * - Utilisation at the outline
+     - 56.0%
+
+The bands keep the plan's macro columns (17 um and two pairs of
+88.5 um), and the logic bands share the remaining width in the plan's
+proportions: west ports 18.36 um, datapath 64.27 um, selector 41.32 um
+and east port 22.30 um. Placement, the ``scan_en`` tree and timing
+repair add cells, so the placed design reads about 59.6%.
+
 A table pair is two macro columns of 33.25 um and the 22 um channel.
 The reconstruction and source ports are on the west edge and the preset
 port on the east edge. The ring, the clock and reset pins and the scan
