@@ -27,9 +27,10 @@ export FLOW_HOME FLOW_THREADS
 export FLOW_DIR := flow
 export AGED_LIB_DIR := $(LIB_BUILD)
 export FUNC_SDC := constraints/func.sdc
+export SHIFT_SDC := constraints/shift.sdc
 
 .PHONY: lib check-lib check-lib-fault synth floorplan place eqcheck early check-floorplan check-floorplan-fault \
-  check-flow-fault images ci-flow FORCE
+  check-flow-fault images ci-flow cts route finish gds views signoff FORCE
 FORCE:
 
 # Aged slow library
@@ -106,6 +107,113 @@ $(FLOW_BUILD)/place/3_place.odb: $(FLOW_BUILD)/place/inputs.sha
 	$(LOG_CHECK) $(@D)/place.log
 	grep "^scan_stitch:\|^place:\|^report_timing:\|^check_\|^stage" $(@D)/place.log
 	cat $(@D)/paths_by_unit.txt
+
+# Clock tree, with setup and hold repair in both modes at both corners
+CORNER_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/rc.tcl flow/report_scenes.tcl
+
+cts: $(FLOW_BUILD)/cts/4_cts.odb
+
+$(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/3_place.odb FORCE
+	@$(STAMP) $@ -s "$$($(LAYPNR) -version 2>&1 | head -1)" -s "threads $(FLOW_THREADS)" \
+	  $(CORNER_SCRIPTS) flow/cts.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/place/3_place.odb
+
+$(FLOW_BUILD)/cts/4_cts.odb: $(FLOW_BUILD)/cts/inputs.sha
+	mkdir -p $(@D)
+	STAGE_OUT=$(@D) PLACED_DB=$(FLOW_BUILD)/place/3_place.odb \
+	  /usr/bin/time -f "stage cts: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/cts.tcl >$(@D)/cts.log 2>&1 \
+	  || (tail -30 $(@D)/cts.log; exit 1)
+	$(LOG_CHECK) $(@D)/cts.log
+	grep "^cts\|^stage" $(@D)/cts.log
+
+# Global and detailed routing. The detailed router takes ROUTE_THREADS.
+ROUTE_THREADS ?= 8
+
+route: $(FLOW_BUILD)/route/5_route.odb
+
+$(FLOW_BUILD)/route/inputs.sha: $(FLOW_BUILD)/cts/4_cts.odb FORCE
+	@$(STAMP) $@ -s "$$($(LAYPNR) -version 2>&1 | head -1)" -s "threads $(ROUTE_THREADS)" \
+	  $(CORNER_SCRIPTS) flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/cts/4_cts.odb
+
+$(FLOW_BUILD)/route/5_route.odb: $(FLOW_BUILD)/route/inputs.sha
+	mkdir -p $(@D)
+	STAGE_OUT=$(@D) CTS_DB=$(FLOW_BUILD)/cts/4_cts.odb \
+	  /usr/bin/time -f "stage route: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/route.tcl >$(@D)/route.log 2>&1 \
+	  || (tail -30 $(@D)/route.log; exit 1)
+	$(LOG_CHECK) $(@D)/route.log
+	grep "^route\|^stage" $(@D)/route.log
+
+# Fill, supplies and the final database, DEF and netlists
+finish: $(FLOW_BUILD)/finish/6_final.odb
+
+$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/route/5_route.odb FORCE
+	@$(STAMP) $@ -s "$$($(LAYPNR) -version 2>&1 | head -1)" -s "threads $(FLOW_THREADS)" \
+	  $(CORNER_SCRIPTS) flow/finish.tcl $(FLOW_BUILD)/route/5_route.odb
+
+$(FLOW_BUILD)/finish/6_final.odb: $(FLOW_BUILD)/finish/inputs.sha
+	mkdir -p $(@D)
+	STAGE_OUT=$(@D) ROUTED_DB=$(FLOW_BUILD)/route/5_route.odb \
+	  /usr/bin/time -f "stage finish: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/finish.tcl >$(@D)/finish.log 2>&1 \
+	  || (tail -30 $(@D)/finish.log; exit 1)
+	$(LOG_CHECK) $(@D)/finish.log
+	grep "^finish\|^stage" $(@D)/finish.log
+
+# GDS merge and the layout picture
+PYTHON_EXE ?= python3
+
+gds: $(FLOW_BUILD)/gds/cdef_search.gds
+
+$(FLOW_BUILD)/gds/inputs.sha: $(FLOW_BUILD)/finish/6_final.odb FORCE
+	@$(STAMP) $@ -s "$$($(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)' 2>&1)" \
+	  flow/gds.py flow/settings.tcl $(FLOW_BUILD)/finish/6_final.def
+
+$(FLOW_BUILD)/gds/cdef_search.gds: $(FLOW_BUILD)/gds/inputs.sha
+	mkdir -p $(@D)
+	/usr/bin/time -f "stage gds: %e s wall, %M KB" $(PYTHON_EXE) flow/gds.py --def $(FLOW_BUILD)/finish/6_final.def \
+	  --settings flow/settings.tcl --platform $(FLOW_HOME)/platforms/asap7 --out $@ --png $(@D)/layout.png \
+	  >$(@D)/gds.log 2>&1 || (tail -30 $(@D)/gds.log; exit 1)
+	grep "^gds\|^stage" $(@D)/gds.log
+
+# Hand-off views, each timing corner in a session of its own
+VIEW_CORNERS := SS_aged TT FF
+
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/views/cdef_search_$(corner).lib) $(FLOW_BUILD)/views/cdef_search.lef
+
+$(FLOW_BUILD)/views/inputs.sha: $(FLOW_BUILD)/finish/6_final.odb FORCE
+	@$(STAMP) $@ -s "$$($(LAYPNR) -version 2>&1 | head -1)" \
+	  $(CORNER_SCRIPTS) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/finish/6_final.odb
+
+# The models are written from an SDC without its driving cells, whose delay
+# would otherwise be counted into every arc of the clock port
+$(FLOW_BUILD)/views/func_undriven.sdc: $(FLOW_BUILD)/views/inputs.sha
+	mkdir -p $(@D)
+	grep -v "^set_driving_cell" $(FUNC_SDC) >$@
+
+$(FLOW_BUILD)/views/cdef_search.lef: $(FLOW_BUILD)/views/cdef_search_SS_aged.lib
+
+$(FLOW_BUILD)/views/cdef_search_%.lib: $(FLOW_BUILD)/views/func_undriven.sdc
+	STAGE_OUT=$(@D) FINAL_DB=$(FLOW_BUILD)/finish/6_final.odb VIEW_CORNER=$* VIEW_SDC=$< \
+	  /usr/bin/time -f "stage views $*: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl >$(@D)/views_$*.log 2>&1 \
+	  || (tail -30 $(@D)/views_$*.log; exit 1)
+	$(LOG_CHECK) $(@D)/views_$*.log
+	grep "^views\|^stage" $(@D)/views_$*.log
+
+# Full sign-off of the routed block, then the project's own checks. It runs
+# alone: SIGNOFF_JOBS bounds its memory.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_OUT := build/signoff/cdef_search
+OWN_CHECKS := check-vt check-utilisation check-trunks check-scan check-reset-x
+
+# The sign-off command has a line of its own, so that make -n only prints it.
+signoff: gds views
+	rm -f $(SIGNOFF_OUT).failed
+	$(SIGNOFF) run signoff/cdef_search.toml $(SIGNOFF_VARS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
+	  || touch $(SIGNOFF_OUT).failed
+	$(MAKE) -k $(OWN_CHECKS) || touch $(SIGNOFF_OUT).failed
+	test ! -f $(SIGNOFF_OUT).failed
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = FLOW_DIR=flow RTL_FILES="$(RTL_FILES)" $(LAYPNR) -threads 1 -exit flow/check_floorplan.tcl
