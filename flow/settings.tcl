@@ -89,3 +89,28 @@ set place_seed 1
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set clock_trunk_layers {M6 M7}
+
+# Corners from the clock tree on: the aged slow library, and the kit's fast
+# and typical ones. Every scene gets the SRAMs' typical view.
+set slow_corner SS_aged
+set fast_corner FF
+set kit_lib_dir $platform_dir/lib/NLDM
+set kit_lib_dates {INVBUF 220122 SEQ 220123 SIMPLE 211120 AO 211120 OA 211120}
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_slew 40
+set clock_max_skew 30
+set memory_clock_lead 50
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
+set memory_clock_buffer_delay 35
+set memory_clock_reach 20
+set hold_margin 12
+
+# Global and detailed routing
+set route_layer_adjustment {M2 0.3 M3 0.25 M4 0.1 M5 0.1 M6 0.0 M7 0.0}
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

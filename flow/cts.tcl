@@ -1,0 +1,221 @@
+# Clock tree of cdef_search
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/corners.tcl
+set out $::env(STAGE_OUT)
+
+# Read the placed design, with shift mode as scenes of its own
+read_db $::env(PLACED_DB)
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach corner $stage_corners {
+  define_scene shift_$corner -mode shift -liberty [dict get $corner_files $corner]
+}
+set_mode func
+source $::env(FLOW_DIR)/rc.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Trace a clock net up through the tree's buffers to its gate or port
+proc clock_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Name an odb pin for the timer, and place an instance's centre in um
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc inst_centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Note each SRAM's clock source and the registers that launch its inputs,
+# then take its clock pin off the net so that the tree balances registers only
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $memory_cells} continue
+  set name [$inst getName]
+  set clock_pin [$inst findITerm clk]
+  set source [clock_source [$clock_pin getNet]]
+  set launch {}
+  foreach pin [get_pins [list $name/addr_in* $name/we_in $name/ce_in $name/wd_in\[0\]]] {
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      set cell [get_cells -of_objects $start]
+      if {[get_property $cell is_sequential]} {
+        lappend launch [get_full_name $start]
+      }
+    }
+  }
+  set launch [lsort -unique $launch]
+  lappend memories [list $name $source $launch]
+  $clock_pin disconnect
+}
+puts "cts: [llength $memories] SRAM clock pins taken off the tree"
+
+# Build the tree, LVT buffers only
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
+  -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr root_only
+report_cts -out_file $out/cts.txt
+write_db $out/4_1_tree.odb
+
+# List every net of the tree by its source, through buffers and clock gates,
+# with the places of its pins
+estimate_parasitics -placement
+set tree_nets {}
+set pending {}
+foreach port {clk ring_clk} {
+  lappend pending [list [[$block findBTerm $port] getNet] $port]
+}
+while {[llength $pending]} {
+  set next {}
+  foreach entry $pending {
+    lassign $entry net source
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set arrival 0.0
+    } else {
+      set arrival [get_property [get_pins [iterm_name $driver]] arrival_max_rise]
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      lappend places [inst_centre [$iterm getInst]]
+    }
+    lappend tree_nets [list $net $source $arrival $places]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend next [list [[$inst findITerm Y] getNet] $source]
+      } elseif {[string match ICG* $master]} {
+        lappend next [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+      }
+    }
+  }
+  set pending $next
+}
+puts "cts: [llength $tree_nets] clock nets in the tree"
+
+# Pick the tree net of a source, with a pin within memory_clock_reach of the
+# buffer, whose arrival plus the buffer's delay comes nearest the target.
+# A longer feed would add wire delay and slew that no estimate here foretells.
+proc pick_tree_net {source target delay x y} {
+  global tree_nets memory_clock_reach
+  set best ""
+  set best_cost 1e30
+  foreach entry $tree_nets {
+    lassign $entry net net_source arrival places
+    if {$net_source ne $source} continue
+    set distance 1e30
+    foreach place $places {
+      lassign $place px py
+      set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
+    }
+    set cost [expr {$distance <= $memory_clock_reach ? abs($arrival + $delay - $target) : 1e6 + $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $arrival $distance]
+    }
+  }
+  return $best
+}
+
+# Hang each SRAM clock pin on a buffer of its own, fed from the tree net of
+# its own source that brings it about memory_clock_lead ahead of its
+# launching registers. The buffer keeps that net a trunk and its own net a
+# leaf. A second pass corrects the buffer delay by the measured one.
+set hung {}
+foreach memory $memories {
+  lassign $memory name source launch
+  set arrivals {}
+  foreach pin [get_pins -quiet $launch] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set launch_arrival [expr {[tcl::mathop::+ {*}$arrivals] / max(1, [llength $arrivals])}]
+  set target [expr {$launch_arrival - $memory_clock_lead}]
+  set macro [$block findInst $name]
+  set pin_box [[$macro findITerm clk] getBBox]
+  # Keep the buffer 6 um below the pin, off the joint of two stacked macros
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu - 6.0}]
+  set macro_box [$macro getBBox]
+  if {abs([$pin_box xMin] - [$macro_box xMin]) < abs([$pin_box xMin] - [$macro_box xMax])} {
+    set buffer_x [expr {[$macro_box xMin] / double($dbu) - 3.0}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] / double($dbu) + 3.0}]
+  }
+  lassign [pick_tree_net $source $target $memory_clock_buffer_delay $buffer_x $pin_y] net arrival distance
+  connect_pin [$net getName] $name/clk
+  set buffer [insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins $name/clk] \
+    -buffer_name memory_clock -net_name memory_clock -location [list $buffer_x $pin_y]]
+  if {[catch {get_full_name $buffer} buffer_name]} {
+    set buffer_name [$buffer getName]
+  }
+  lappend hung [list $name $source $target $buffer_x $pin_y $buffer_name $arrival $distance]
+}
+detailed_placement
+estimate_parasitics -placement
+set reported {}
+set memory_report [open $out/memory_clocks.txt w]
+puts $memory_report [format "%-56s %-22s %8s %8s %8s" SRAM source target first second]
+foreach entry $hung {
+  lassign $entry name source target buffer_x buffer_y buffer feed_arrival feed_distance
+  set buffer_inst [$block findInst $buffer]
+  set feed [[$buffer_inst findITerm A] getNet]
+  set first [get_property [get_pins $buffer/Y] arrival_max_rise]
+  set delay [expr {$first - $feed_arrival}]
+  lassign [pick_tree_net $source $target $delay $buffer_x $buffer_y] net
+  if {abs($first - $target) > 10 && [$net getName] ne [$feed getName]} {
+    [$buffer_inst findITerm A] disconnect
+    [$buffer_inst findITerm A] connect $net
+  }
+  lappend reported [list $name $source $target $first $buffer]
+}
+estimate_parasitics -placement
+foreach entry $reported {
+  lassign $entry name source target first buffer
+  puts $memory_report [format "%-56s %-22s %8.1f %8.1f %8.1f" $name $source $target $first \
+    [get_property [get_pins $buffer/Y] arrival_max_rise]]
+}
+close $memory_report
+write_db $out/4_2_memories.odb
+
+# Time both modes with the built tree, then repair setup and hold
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_mode func
+estimate_parasitics -placement
+set report_label "cts before repair"
+source $::env(FLOW_DIR)/report_scenes.tcl
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# Save
+write_db $out/4_cts.odb
+write_def $out/4_cts.def
+write_verilog $out/4_cts.v
+
+# Report timing and the tree in every scene
+estimate_parasitics -placement
+set report_label "cts"
+source $::env(FLOW_DIR)/report_scenes.tcl
+report_clock_skew > $out/skew.txt
+report_clock_latency > $out/latency.txt

@@ -1,0 +1,82 @@
+# Routing of cdef_search
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/corners.tcl
+set out $::env(STAGE_OUT)
+
+# Read the tree and both modes, clocks propagated
+read_db $::env(CTS_DB)
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach corner $stage_corners {
+  define_scene shift_$corner -mode shift -liberty [dict get $corner_files $corner]
+}
+set_mode func
+source $::env(FLOW_DIR)/rc.tcl
+set_dont_use $dont_use_cells
+
+# Keep signals within M2 to M7 and clock trunks on M6 and M7. The router
+# gives the trunk range to clock nets that reach no register or SRAM clock pin,
+# so leaf nets route with the signals.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+foreach {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally, then stop on any overflow left
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose
+proc congested_gcells {report_file} {
+  if {![file exists $report_file]} {
+    return 0
+  }
+  set report [open $report_file]
+  set count [regexp -all -line {^violation type} [read $report]]
+  close $report
+  return $count
+}
+puts "route: global route, [congested_gcells $out/congestion.rpt] congested gcells"
+write_db $out/5_1_global.odb
+
+# Repair timing on the global routes, rerouting what changes
+estimate_parasitics -global_routing
+set report_label "global route before repair"
+source $::env(FLOW_DIR)/report_scenes.tcl
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+set overflow [congested_gcells $out/congestion.rpt]
+puts "route: global route after repair, $overflow congested gcells"
+estimate_parasitics -global_routing
+set report_label "global route"
+source $::env(FLOW_DIR)/report_scenes.tcl
+write_db $out/5_2_repaired.odb
+write_def $out/5_2_repaired.def
+if {$overflow > 0} {
+  puts "route: WARNING $overflow congested gcells left for the detailed router"
+}
+
+# Route in detail
+detailed_route -output_drc $out/drc.rpt -verbose 1
+set violations 0
+if {[file exists $out/drc.rpt]} {
+  set report [open $out/drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+puts "route: detailed route, $violations violations"
+
+# Save before extraction, which drops the router's patches
+write_db $out/5_route.odb
+write_def $out/5_route.def
+
+# Report timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set report_label "route"
+source $::env(FLOW_DIR)/report_scenes.tcl
+report_clock_skew > $out/skew.txt
+report_clock_latency > $out/latency.txt
+report_checks -path_delay max -group_path_count 20 > $out/setup.txt
+report_checks -path_delay min -group_path_count 20 > $out/hold.txt
