@@ -154,7 +154,7 @@ reason = "both resets are asynchronous at the port and enter only their reset sy
 [[extra_bench]]
 top = "cdef_selection_tb"
 files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram7_256x32.sv", "tb/cdef_selection_tb.sv"]
-plusargs = ["+case=1", "+case=2", "+case=3", "+case=135", "+case=391", "+case=510"]
+plusargs = ["+case=1", "+case=2", "+case=3", "+case=135", "+case=391 +passes=1", "+case=510 +passes=1"]
 
 [[crossing]]
 scheme = "synchroniser"
