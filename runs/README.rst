@@ -44,4 +44,15 @@ in mode ``func``. Placed runs use ideal clocks.
      - not routed
      - 59.6% of 120,911 um2
 
-``lanes.rst`` records how ``LANES`` was set.
+   * - ``route_1``
+     - 570bb16
+     - detailed route, fill, GDS
+     - +27.2 (+36.6 by sign-off)
+     - 0
+     - +9.9 at ``FF`` (+9.1 by sign-off)
+     - 2 gcells
+     - 1
+     - 60.25% of 119,245 um2
+
+``lanes.rst`` records how ``LANES`` was set. The ``signoff_*.txt`` files
+hold short excerpts of the sign-off reports of the routed layout.
