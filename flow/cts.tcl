@@ -111,26 +111,32 @@ while {[llength $pending]} {
 }
 puts "cts: [llength $tree_nets] clock nets in the tree"
 
-# Pick the tree net of a source, with a pin within memory_clock_reach of the
-# buffer, whose arrival plus the buffer's delay comes nearest the target.
-# A longer feed would add wire delay and slew that no estimate here foretells.
-proc pick_tree_net {source target delay x y} {
-  global tree_nets memory_clock_reach
+# Pick the tree net of a source whose arrival plus the buffers' delay comes
+# nearest the target. A net beyond memory_clock_reach of the buffer is reached
+# by repeaters every memory_clock_step, so that an SRAM far from the early
+# levels of the tree still gets a branch of its own from there.
+proc pick_tree_net {source target delay x y max_stages} {
+  global tree_nets memory_clock_reach memory_clock_step memory_clock_stage_delay
   set best ""
   set best_cost 1e30
   foreach entry $tree_nets {
     lassign $entry net net_source arrival places
     if {$net_source ne $source} continue
-    set distance 1e30
     foreach place $places {
       lassign $place px py
-      set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      set stages [expr {$distance <= $memory_clock_reach ? 0 : int(ceil(($distance - $memory_clock_reach) / $memory_clock_step))}]
+      if {$stages > $max_stages} continue
+      set estimate [expr {$arrival + $delay + $stages * $memory_clock_stage_delay}]
+      set cost [expr {abs($estimate - $target) + 2.0 * $stages}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $net $arrival $distance $place $stages]
+      }
     }
-    set cost [expr {$distance <= $memory_clock_reach ? abs($arrival + $delay - $target) : 1e6 + $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best [list $net $arrival $distance]
-    }
+  }
+  if {$best eq ""} {
+    error "cts: no tree net of $source within reach of ($x, $y)"
   }
   return $best
 }
@@ -138,8 +144,9 @@ proc pick_tree_net {source target delay x y} {
 # Hang each SRAM clock pin on a buffer of its own, fed from the tree net of
 # its own source that brings it about memory_clock_lead ahead of its
 # launching registers. The buffer keeps that net a trunk and its own net a
-# leaf. A second pass corrects the buffer delay by the measured one.
+# leaf. A second pass corrects the delay by the measured one.
 set hung {}
+set repeaters 0
 foreach memory $memories {
   lassign $memory name source launch
   set arrivals {}
@@ -150,46 +157,69 @@ foreach memory $memories {
   set target [expr {$launch_arrival - $memory_clock_lead}]
   set macro [$block findInst $name]
   set pin_box [[$macro findITerm clk] getBBox]
-  # Keep the buffer 6 um below the pin, off the joint of two stacked macros
+  # Keep the buffer 6 um below the pin and beside the joint blockages
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu - 6.0}]
   set macro_box [$macro getBBox]
+  set offset [expr {$joint_keepout_width + 1.0}]
   if {abs([$pin_box xMin] - [$macro_box xMin]) < abs([$pin_box xMin] - [$macro_box xMax])} {
-    set buffer_x [expr {[$macro_box xMin] / double($dbu) - 3.0}]
+    set buffer_x [expr {[$macro_box xMin] / double($dbu) - $offset}]
   } else {
-    set buffer_x [expr {[$macro_box xMax] / double($dbu) + 3.0}]
+    set buffer_x [expr {[$macro_box xMax] / double($dbu) + $offset}]
   }
-  lassign [pick_tree_net $source $target $memory_clock_buffer_delay $buffer_x $pin_y] net arrival distance
+  lassign [pick_tree_net $source $target $memory_clock_buffer_delay $buffer_x $pin_y $memory_clock_max_stages] \
+    net arrival distance place stages
   connect_pin [$net getName] $name/clk
   set buffer [insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins $name/clk] \
     -buffer_name memory_clock -net_name memory_clock -location [list $buffer_x $pin_y]]
   if {[catch {get_full_name $buffer} buffer_name]} {
     set buffer_name [$buffer getName]
   }
-  lappend hung [list $name $source $target $buffer_x $pin_y $buffer_name $arrival $distance]
+
+  # Add repeaters from the buffer towards the feed, the last within reach of it
+  lassign $place feed_x feed_y
+  set head $buffer_name
+  set head_x $buffer_x
+  set head_y $pin_y
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {min(1.0, $stage * $memory_clock_step / $distance)}]
+    set head_x [expr {$buffer_x + ($feed_x - $buffer_x) * $fraction}]
+    set head_y [expr {$pin_y + ($feed_y - $pin_y) * $fraction}]
+    set repeater [insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins $head/A] \
+      -buffer_name memory_branch -net_name memory_branch -location [list $head_x $head_y]]
+    if {[catch {get_full_name $repeater} head]} {
+      set head [$repeater getName]
+    }
+    incr repeaters
+  }
+  lappend hung [list $name $source $target $head_x $head_y $buffer_name $head $arrival $stages]
 }
+puts "cts: [llength $hung] SRAM clock buffers, $repeaters repeaters on their branches"
 detailed_placement
 estimate_parasitics -placement
 set reported {}
 set memory_report [open $out/memory_clocks.txt w]
-puts $memory_report [format "%-56s %-22s %8s %8s %8s" SRAM source target first second]
+puts $memory_report [format "%-56s %-22s %8s %8s %8s %7s" SRAM source target first second stages]
 foreach entry $hung {
-  lassign $entry name source target buffer_x buffer_y buffer feed_arrival feed_distance
-  set buffer_inst [$block findInst $buffer]
-  set feed [[$buffer_inst findITerm A] getNet]
+  lassign $entry name source target head_x head_y buffer head feed_arrival stages
+  set head_inst [$block findInst $head]
+  set feed [[$head_inst findITerm A] getNet]
   set first [get_property [get_pins $buffer/Y] arrival_max_rise]
   set delay [expr {$first - $feed_arrival}]
-  lassign [pick_tree_net $source $target $delay $buffer_x $buffer_y] net
-  if {abs($first - $target) > 10 && [$net getName] ne [$feed getName]} {
-    [$buffer_inst findITerm A] disconnect
-    [$buffer_inst findITerm A] connect $net
+  if {[catch {pick_tree_net $source $target $delay $head_x $head_y 0} pick]} {
+    set pick [list $feed]
   }
-  lappend reported [list $name $source $target $first $buffer]
+  set net [lindex $pick 0]
+  if {abs($first - $target) > 10 && [$net getName] ne [$feed getName]} {
+    [$head_inst findITerm A] disconnect
+    [$head_inst findITerm A] connect $net
+  }
+  lappend reported [list $name $source $target $first $buffer $stages]
 }
 estimate_parasitics -placement
 foreach entry $reported {
-  lassign $entry name source target first buffer
-  puts $memory_report [format "%-56s %-22s %8.1f %8.1f %8.1f" $name $source $target $first \
-    [get_property [get_pins $buffer/Y] arrival_max_rise]]
+  lassign $entry name source target first buffer stages
+  puts $memory_report [format "%-56s %-22s %8.1f %8.1f %8.1f %7d" $name $source $target $first \
+    [get_property [get_pins $buffer/Y] arrival_max_rise] $stages]
 }
 close $memory_report
 write_db $out/4_2_memories.odb
@@ -202,8 +232,33 @@ set_mode func
 estimate_parasitics -placement
 set report_label "cts before repair"
 source $::env(FLOW_DIR)/report_scenes.tcl
+
+# Repair slew, load and fanout behind the tree, with the test ports free in
+# both modes. Case analysis hides the slew of their nets, which sign-off checks.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+}
+set_mode func
+repair_design -case_ports
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_mode func
+
+# Repair setup and hold, counting the hold buffers
+proc hold_buffers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set hold_before [hold_buffers]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+puts "cts: [expr {[hold_buffers] - $hold_before}] hold buffers added, [hold_buffers] in all"
 detailed_placement
 check_placement
 global_connect

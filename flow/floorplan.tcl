@@ -127,12 +127,34 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Place the pins by interface edge, clk at the middle of the south edge
-set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:*
-set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:*
-set_io_pin_constraint -pin_names [get_ports $pins_south] -region bottom:*
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$core_width / 2}] 0] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10
+# Keep cells off the pin edges where two stacked macros meet. Global routing
+# overflowed there, at the table B column's joints, because the pins of both
+# macros and the cells beside them all draw on the same few gcells. The
+# blockages are soft because the row ends' fixed taps lie under them.
+set joint_blockages 0
+foreach lower [$block getInsts] {
+  if {![[$lower getMaster] isBlock] || [$lower findITerm clk] eq "NULL"} continue
+  set box [$lower getBBox]
+  foreach upper [$block getInsts] {
+    if {![[$upper getMaster] isBlock] || $upper eq $lower} continue
+    set upper_box [$upper getBBox]
+    if {[$upper_box xMin] != [$box xMin] || [$upper_box yMin] < [$box yMax]} continue
+    if {[$upper_box yMin] - [$box yMax] > $halo} continue
+    set pin_x [[[$lower findITerm clk] getBBox] xMin]
+    set joint [expr {([$box yMax] + [$upper_box yMin]) / 2.0 / $dbu}]
+    if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+      set edge [expr {[$box xMin] / double($dbu)}]
+      set x_range [list [expr {$edge - $joint_keepout_width}] $edge]
+    } else {
+      set edge [expr {[$box xMax] / double($dbu)}]
+      set x_range [list $edge [expr {$edge + $joint_keepout_width}]]
+    }
+    create_blockage -soft -region [list [lindex $x_range 0] [expr {$joint - $joint_keepout_below}] \
+      [lindex $x_range 1] [expr {$joint + $joint_keepout_above}]]
+    incr joint_blockages
+  }
+}
+puts "floorplan: $joint_blockages placement blockages at the pin edges of stacked macros"
 
 # Cut the rows at the keep-outs and place the taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -140,6 +162,38 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # Build the power grid
 source $::env(FLOW_DIR)/pdn.tcl
+
+# Close the south edge to pins over the M5 straps. A pin there on M5 touched
+# the VSS strap beside it (rst_n), and the router cannot move pins.
+set pin_clearance [expr {$m5_width / 2 + 0.1}]
+set strap_exclusions {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $pin_layer_vertical || [$wire yMin] > 2 * $dbu} continue
+      set low [expr {[$wire xMin] / double($dbu) - $pin_clearance}]
+      set high [expr {[$wire xMax] / double($dbu) + $pin_clearance}]
+      lappend strap_exclusions -exclude [format "bottom:%.3f-%.3f" $low $high]
+    }
+  }
+}
+puts "floorplan: [expr {[llength $strap_exclusions] / 2}] M5 straps kept clear of pins"
+
+# Place the pins by interface edge, clk at the middle of the south edge
+set clock_x [expr {$core_width / 2}]
+foreach {flag region} $strap_exclusions {
+  lassign [split [lindex [split $region :] 1] -] low high
+  if {$clock_x > $low && $clock_x < $high} {
+    set clock_x [expr {$high + $site_width}]
+  }
+}
+set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:*
+set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:*
+set_io_pin_constraint -pin_names [get_ports $pins_south] -region bottom:*
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_x 0] -force_to_die_boundary
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10 \
+  {*}$strap_exclusions
 
 # Swap the flops for scan flops
 source $::env(FLOW_DIR)/scan_swap.tcl

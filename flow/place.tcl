@@ -25,15 +25,37 @@ write_def $out/3_2_stitched.def
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 
-# Buffer scan_en and repair slew, load and fanout
+# Buffer every port that switches, so that no port meets logic directly.
+# The port registers stay where timing-driven placement put them.
+buffer_ports -inputs
+buffer_ports -outputs
+
+# Buffer the test ports by hand, since buffer_ports leaves out inputs under
+# case analysis. Keep the buffers, which the repairs would otherwise remove.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach port {scan_mode scan_en} {
+  set pin_box [[$block findBTerm $port] getBBox]
+  set location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu) + 1.0}]]
+  set buffer [insert_buffer -buffer_cell $port_buffer -net $port -location $location -buffer_name ${port}_port]
+  if {[catch {get_full_name $buffer} buffer_name]} {
+    set buffer_name [$buffer getName]
+  }
+  set_dont_touch [get_cells $buffer_name]
+}
+
+# Repair slew, load and fanout with the test ports free. Case analysis hides
+# the slew of their nets, which sign-off checks in every mode.
+unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design -case_ports
+read_sdc $::env(FUNC_SDC)
 detailed_placement
 
 # Report the scan_en buffer tree
 set loads 0
 set buffers 0
 set depth 0
-set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+set nets [list [[$block findBTerm scan_en] getNet]]
 while {[llength $nets]} {
   set next {}
   foreach net $nets {

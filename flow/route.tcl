@@ -1,6 +1,8 @@
 # Routing of cdef_search
 
 source $::env(FLOW_DIR)/settings.tcl
+# Time the typical corner too, which sign-off checks for slew
+set stage_corners [list $slow_corner TT $fast_corner]
 source $::env(FLOW_DIR)/corners.tcl
 set out $::env(STAGE_OUT)
 
@@ -42,9 +44,31 @@ write_db $out/5_1_global.odb
 estimate_parasitics -global_routing
 set report_label "global route before repair"
 source $::env(FLOW_DIR)/report_scenes.tcl
+proc hold_buffers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set hold_before [hold_buffers]
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+puts "route: [expr {[hold_buffers] - $hold_before}] hold buffers added, [hold_buffers] in all"
+
+# Repair slew, load and fanout left by the repairs, with the test ports free
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+}
+set_mode func
+repair_design -case_ports
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_mode func
 detailed_placement
 global_route -end_incremental
 set overflow [congested_gcells $out/congestion.rpt]
@@ -55,7 +79,7 @@ source $::env(FLOW_DIR)/report_scenes.tcl
 write_db $out/5_2_repaired.odb
 write_def $out/5_2_repaired.def
 if {$overflow > 0} {
-  puts "route: WARNING $overflow congested gcells left for the detailed router"
+  error "route: $overflow congested gcells left after global routing"
 }
 
 # Route in detail

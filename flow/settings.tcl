@@ -50,6 +50,12 @@ set band_east 17.0
 set macro_halo 2.0
 set memory_grid_halo 1.0
 
+# Floorplan: placement blockages in um beside the pin edge of each joint
+# between stacked macros, reaching below and above the joint
+set joint_keepout_width 6.0
+set joint_keepout_below 10.0
+set joint_keepout_above 24.0
+
 # Floorplan: taps
 set tap_distance 20
 
@@ -82,6 +88,7 @@ set sync_modules {cdef_sync cdef_reset_sync}
 
 # Placement
 set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_L
 set place_seed 1
 
 # Routing. Signals stay within M1 to M7; the router starts at M2 because M1
@@ -107,6 +114,9 @@ set memory_clock_lead 50
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set memory_clock_buffer_delay 35
 set memory_clock_reach 20
+set memory_clock_step 60
+set memory_clock_stage_delay 30
+set memory_clock_max_stages 4
 set hold_margin 12
 
 # Global and detailed routing
