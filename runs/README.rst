@@ -54,5 +54,15 @@ in mode ``func``. Placed runs use ideal clocks.
      - 1
      - 60.25% of 119,245 um2
 
+   * - ``route_2``
+     - 570bb16
+     - global route (stops on overflow); detailed route run past it
+     - +16.8
+     - 0
+     - +7.5 at ``FF``
+     - 2 gcells
+     - 0
+     - 60.3% of 119,245 um2
+
 ``lanes.rst`` records how ``LANES`` was set. The ``signoff_*.txt`` files
 hold short excerpts of the sign-off reports of the routed layout.
