@@ -150,6 +150,7 @@ foreach class {trunk leaf access} {
   }
 }
 set unrouted {}
+set off_layer [dict create]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 dict for {name class} $kind {
@@ -170,11 +171,20 @@ dict for {name class} $kind {
       set layer [[$path_shape cget -layer] getName]
       set length [$shape getLength]
       dict set lengths $class $layer [expr {[dict get $lengths $class $layer] + $length}]
-      if {$class eq "trunk" && $layer ni $trunk_layers && [near_pin $net [$shape getBox]]} {
-        dict set lengths access $layer [expr {[dict get $lengths access $layer] + $length}]
+      if {$class eq "trunk" && $layer ni $trunk_layers} {
+        if {[near_pin $net [$shape getBox]]} {
+          dict set lengths access $layer [expr {[dict get $lengths access $layer] + $length}]
+        } else {
+          dict incr off_layer $name $length
+        }
       }
     }
   }
+}
+# Name the trunk nets with the most wire off the trunk layers
+set worst [lsort -stride 2 -index 1 -integer -decreasing $off_layer]
+foreach {name length} [lrange $worst 0 19] {
+  say [format "off the trunk layers: %-40s %8.2f um" $name [expr {$length / double($dbu)}]]
 }
 if {[llength $unrouted]} {
   fail "[llength $unrouted] trunk nets have no routing, such as [lindex $unrouted 0]"
