@@ -139,7 +139,7 @@ foreach lower [$block getInsts] {
     if {![[$upper getMaster] isBlock] || $upper eq $lower} continue
     set upper_box [$upper getBBox]
     if {[$upper_box xMin] != [$box xMin] || [$upper_box yMin] < [$box yMax]} continue
-    if {[$upper_box yMin] - [$box yMax] > $halo} continue
+    if {[$upper_box yMin] - [$box yMax] > 2 * $halo} continue
     set pin_x [[[$lower findITerm clk] getBBox] xMin]
     set joint [expr {([$box yMax] + [$upper_box yMin]) / 2.0 / $dbu}]
     if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {

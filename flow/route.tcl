@@ -26,7 +26,41 @@ foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route globally, then stop on any overflow left
+# Close the gaps between stacked macros to M2 and M4 beyond 3 um from their
+# pin ends. Open, the gaps drew nets that cross the macro columns, and those met the
+# pin access of the joint's two macros in the last gcells before their pins.
+set macro_gap_open 3.0
+set macro_gap_layers {M2 M4}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gap_open [expr {round($macro_gap_open * $dbu)}]
+set closed_gaps 0
+foreach lower [$block getInsts] {
+  if {![[$lower getMaster] isBlock] || [$lower findITerm clk] eq "NULL"} continue
+  set box [$lower getBBox]
+  foreach upper [$block getInsts] {
+    if {![[$upper getMaster] isBlock] || $upper eq $lower} continue
+    set upper_box [$upper getBBox]
+    if {[$upper_box xMin] != [$box xMin] || [$upper_box yMin] < [$box yMax]} continue
+    if {[$upper_box yMin] - [$box yMax] > round(2 * $macro_halo * $dbu)} continue
+    set pin_x [[[$lower findITerm clk] getBBox] xMin]
+    if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+      set x_range [list [expr {[$box xMin] + $gap_open}] [$box xMax]]
+    } else {
+      set x_range [list [$box xMin] [expr {[$box xMax] - $gap_open}]]
+    }
+    foreach layer $macro_gap_layers {
+      odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+        [lindex $x_range 0] [$box yMax] [lindex $x_range 1] [$upper_box yMin]
+    }
+    incr closed_gaps
+  }
+}
+puts "route: $closed_gaps gaps between stacked macros closed to [join $macro_gap_layers {, }]"
+
+# Route globally, then stop on any overflow left. The router writes its
+# report only when gcells overflow, so an old one must go first.
+file delete -force $out/congestion.rpt
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose
 proc congested_gcells {report_file} {
   if {![file exists $report_file]} {
@@ -54,6 +88,7 @@ proc hold_buffers {} {
   return $count
 }
 set hold_before [hold_buffers]
+file delete -force $out/congestion.rpt
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -30,9 +30,11 @@ set utilisation_window {52 62}
 set core_rows 1298
 
 # Floorplan: macros stand in y on multiples of 2.16 um, where the rows
-# (0.27 um) and the M4 tracks of their pins (0.048 um from 0.012) meet
+# (0.27 um) and the M4 tracks of their pins (0.048 um from 0.012) meet. The
+# pitch leaves 2.4 um between stacked macros, because with 0.24 um the gcell
+# at each joint's clk pin corner overflowed on horizontal tracks.
 set macro_stack 4
-set macro_stack_pitch 84.24
+set macro_stack_pitch 86.4
 set macro_grid_y 2.16
 set macro_pin_tracks {0.012 0.048}
 
