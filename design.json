@@ -67,12 +67,12 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=back_to_back",
+      "+test=back_to_back,commit_back_to_back",
       "+test=sizes",
-      "+test=directions",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=config",
+      "+test=directions,first_pairing",
+      "+test=core_reset,preset_first",
+      "+test=ring_reset,reset_edges",
+      "+test=config,ring_framing",
       "+test=preset_hold",
       "+test=stalls +seed=2 +case=noisy",
       "+test=stalls +seed=3 +case=edge",

@@ -14,7 +14,9 @@ module cdef_search_tb;
   localparam int MAX_OUTPUTS = 8;
   localparam int RING_SLOTS = 64;
   localparam logic [127:0] BEAT_FILL = {4{32'h5AC3_A53C}};
-  localparam int COPY_RING_CYCLES = 6;
+  localparam real COPY_READY_NS = 40.0;
+  localparam int RESET_EDGES = 2;
+  localparam int RING_QUIET_EDGES = 3;
 
   // Clocks and resets
   real         period_ns = 0.962;
@@ -37,6 +39,7 @@ module cdef_search_tb;
   logic         recon_ready;
   logic         source_ready;
   logic         preset_valid;
+  logic         preset_first;
   logic         preset_last;
   logic [63:0]  preset_data;
   logic         ring_out_valid;
@@ -56,6 +59,7 @@ module cdef_search_tb;
     .source_data    (in_data[1]),
     .preset_valid   (preset_valid),
     .preset_ready   (preset_ready),
+    .preset_first   (preset_first),
     .preset_last    (preset_last),
     .preset_data    (preset_data),
     .ring_clk       (ring_clk),
@@ -74,6 +78,7 @@ module cdef_search_tb;
   string       test_name = "workload";
   int          cycle = 0;
   int          watchdog_limit = 300000;
+  int          test_start_cycle = 0;
   bit          failed = 1'b0;
   int unsigned rng_state = 32'h2545_F491;
 
@@ -127,16 +132,30 @@ module cdef_search_tb;
   int          drop_phase = 0;
   bit          preset_take;
   bit          preset_seen_valid;
+  logic        preset_seen_first;
   logic        preset_seen_last;
   logic [63:0] preset_seen_data;
   bit          preset_waiting;
+  logic        preset_waiting_first;
   logic        preset_waiting_last;
   logic [63:0] preset_waiting_data;
   bit          core_reset_seen;
   bit          core_first_cycle;
   int          release_cycle = -1;
   int          ready_delay = -1;
-  int          discard_watch [2] = '{0, 0};
+
+  // Input port state seen by the checks
+  bit          port_waiting [2] = '{1'b1, 1'b1};
+  bit          port_hold [2] = '{1'b0, 1'b0};
+  bit          last_valid [2] = '{1'b0, 1'b0};
+  bit          last_first [2] = '{1'b0, 1'b0};
+  bit          last_take [2] = '{1'b0, 1'b0};
+
+  // Clock edges, for the checks on reset assertion
+  realtime     clk_rise_time = -1.0;
+  realtime     ring_rise_time = -1.0;
+  int          core_reset_edges = 0;
+  int          ring_reset_edges = 0;
 
   // Ring master state
   int          ring_edge = 0;
@@ -147,6 +166,7 @@ module cdef_search_tb;
   logic [7:0]  ring_exp_mask [RING_SLOTS];
   logic [7:0]  ring_got [RING_SLOTS];
   bit          ring_hold_known = 1'b0;
+  bit          ring_idle_seen = 1'b0;
   logic [7:0]  ring_hold_byte = 8'h00;
 
   // Register model of the ring
@@ -207,6 +227,10 @@ module cdef_search_tb;
     forever begin
       #(period_ns / 2.0);
       clk = ~clk;
+      if (clk) begin
+        clk_rise_time = $realtime;
+        core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+      end
     end
   end
 
@@ -216,16 +240,45 @@ module cdef_search_tb;
     forever begin
       #5.0;
       ring_clk = ~ring_clk;
+      if (ring_clk) begin
+        ring_rise_time = $realtime;
+        ring_reset_edges = ring_rst_n ? 0 : ring_reset_edges + 1;
+      end
     end
   end
+
+  // Change port outputs only in the time step of a rising edge of their clock
+  // The clock processes record each rising edge before any flop reacts to it,
+  // so a change with an older edge time came from elsewhere (a reset input).
+  task automatic check_edge(input string name, input bit ring);
+    realtime edge_time;
+    string   clock_name;
+    edge_time = ring ? ring_rise_time : clk_rise_time;
+    clock_name = ring ? "ring_clk" : "clk";
+    if ($realtime > 0.0 && $realtime != edge_time) begin
+      fail($sformatf("%s changed at %.3f ns, not at a rising edge of %s (last at %.3f ns)", name, $realtime,
+                     clock_name, edge_time));
+    end
+  endtask
+
+  always @(recon_ready) check_edge("recon_ready", 1'b0);
+  always @(source_ready) check_edge("source_ready", 1'b0);
+  always @(preset_valid) check_edge("preset_valid", 1'b0);
+  always @(preset_first) check_edge("preset_first", 1'b0);
+  always @(preset_last) check_edge("preset_last", 1'b0);
+  always @(preset_data) check_edge("preset_data", 1'b0);
+  always @(ring_out_valid) check_edge("ring_out_valid", 1'b1);
+  always @(ring_out_data) check_edge("ring_out_data", 1'b1);
 
   // Sample every handshake between edges
   initial begin
     preset_take = 1'b0;
     preset_seen_valid = 1'b0;
+    preset_seen_first = 1'b0;
     preset_seen_last = 1'b0;
     preset_seen_data = '0;
     preset_waiting = 1'b0;
+    preset_waiting_first = 1'b0;
     preset_waiting_last = 1'b0;
     preset_waiting_data = '0;
     core_reset_seen = 1'b1;
@@ -236,8 +289,8 @@ module cdef_search_tb;
       in_take[1] = in_valid[1] && source_ready;
       preset_take = preset_valid && preset_ready;
 
-      if (!rst_n && (recon_ready || source_ready || preset_valid)) begin
-        fail("ready or valid high while rst_n is asserted");
+      if (!rst_n && core_reset_edges >= RESET_EDGES && (recon_ready || source_ready || preset_valid)) begin
+        fail($sformatf("ready or valid high %0d rising edges of clk after rst_n was asserted", core_reset_edges));
       end
 
       // Time the readies after a core reset
@@ -245,17 +298,33 @@ module cdef_search_tb;
         ready_delay = cycle - release_cycle;
       end
 
-      // Discard at full rate from the ready's rise to the first-flagged beat
+      // Take both first beats together, each seen a cycle before
+      if ((in_take[0] && in_first[0]) || (in_take[1] && in_first[1])) begin
+        if (!(in_take[0] && in_first[0] && in_take[1] && in_first[1])) begin
+          fail($sformatf("%s took a first beat alone (recon valid %0d first %0d take %0d, source valid %0d first %0d take %0d)",
+                         port_name(in_take[0] && in_first[0] ? 0 : 1), in_valid[0], in_first[0], in_take[0],
+                         in_valid[1], in_first[1], in_take[1]));
+        end
+        for (int port = 0; port < 2; port++) begin
+          if (!(last_valid[port] && last_first[port] && !last_take[port])) begin
+            fail($sformatf("%s took a first beat that it had not seen waiting in the cycle before", port_name(port)));
+          end
+        end
+      end
+
+      // Discard a waiting beat only after a cycle with it seen and not taken
       for (int port = 0; port < 2; port++) begin
-        if (discard_watch[port] == 2 && in_valid[port] && !in_take[port]) begin
-          fail($sformatf("%s_ready fell while the port discards beats ahead of a frame", port_name(port)));
+        if (port_waiting[port] && in_take[port] && !in_first[port] &&
+            !(last_valid[port] && !last_first[port] && !last_take[port])) begin
+          fail($sformatf("%s discarded a beat ahead of a frame without seeing it in the cycle before",
+                         port_name(port)));
         end
-        if (discard_watch[port] == 1 && in_take[port]) begin
-          discard_watch[port] = 2;
+        if (in_take[port] && in_first[port]) begin
+          port_waiting[port] = 1'b0;
         end
-        if (!rst_n || (in_take[port] && in_first[port])) begin
-          discard_watch[port] = 0;
-        end
+        last_valid[port] = in_valid[port];
+        last_first[port] = in_first[port];
+        last_take[port] = in_take[port];
       end
 
       if (core_first_cycle) begin
@@ -280,38 +349,35 @@ module cdef_search_tb;
         if (!preset_valid) begin
           fail("preset_valid fell before the beat was transferred");
         end
-        if (preset_data !== preset_waiting_data || preset_last !== preset_waiting_last) begin
-          fail($sformatf("preset beat changed while waiting: %h/%0d became %h/%0d",
-                         preset_waiting_data, preset_waiting_last, preset_data, preset_last));
+        if (preset_data !== preset_waiting_data || preset_last !== preset_waiting_last ||
+            preset_first !== preset_waiting_first) begin
+          fail($sformatf("preset beat changed while waiting: %h/%0d/%0d became %h/%0d/%0d (data/first/last)",
+                         preset_waiting_data, preset_waiting_first, preset_waiting_last, preset_data,
+                         preset_first, preset_last));
         end
       end
       preset_waiting = preset_valid && !preset_ready;
       preset_waiting_data = preset_data;
+      preset_waiting_first = preset_first;
       preset_waiting_last = preset_last;
       preset_seen_valid = preset_valid;
       preset_seen_data = preset_data;
+      preset_seen_first = preset_first;
       preset_seen_last = preset_last;
       core_reset_seen = !rst_n;
     end
   end
 
-  // Drop every ready and valid with the reset
+  // Note each reset's assertion
   initial forever begin
     @(negedge rst_n);
     core_reset_seen = 1'b1;
-    #0.02;
-    if (recon_ready || source_ready || preset_valid) begin
-      fail("ready or valid did not fall with rst_n");
-    end
   end
 
   initial forever begin
     @(negedge ring_rst_n);
     ring_hold_known = 1'b0;
-    #0.02;
-    if (ring_out_valid) begin
-      fail("ring_out_valid did not fall with ring_rst_n");
-    end
+    ring_idle_seen = 1'b0;
   end
 
   // Case files
@@ -446,6 +512,7 @@ module cdef_search_tb;
       entry = stream_entry[port];
       stream_beat[port]++;
       if (stream_beat[port] == case_beats[entry_slot[entry]][port]) begin
+        port_waiting[port] = 1'b1;
         stream_entry[port]++;
         if (stream_entry[port] < entry_count) begin
           stream_beat[port] = -entry_junk[stream_entry[port]][port];
@@ -459,7 +526,7 @@ module cdef_search_tb;
     if (!in_valid[port]) begin
       in_first[port] = random_word() % 2 == 1;
       in_data[port] = random_beat();
-      if (entry < entry_count && entry_go[entry] && !chance(stall_percent[port])) begin
+      if (entry < entry_count && entry_go[entry] && !port_hold[port] && !chance(stall_percent[port])) begin
         slot = entry_slot[entry];
         in_valid[port] = 1'b1;
         in_first[port] = stream_beat[port] == 0;
@@ -486,6 +553,10 @@ module cdef_search_tb;
       if (preset_seen_data !== expected || preset_seen_last !== expected_last) begin
         fail($sformatf("preset list %0d (%s) beat %0d: expected %h last %0d, seen %h last %0d", sink_index,
                        case_name[slot], sink_beat, expected, expected_last, preset_seen_data, preset_seen_last));
+      end
+      if (preset_seen_first !== (sink_beat == 0)) begin
+        fail($sformatf("preset list %0d (%s) beat %0d: preset_first %0d, expected %0d", sink_index, case_name[slot],
+                       sink_beat, preset_seen_first, sink_beat == 0));
       end
       if (ready_budget > 0) begin
         ready_budget--;
@@ -560,7 +631,6 @@ module cdef_search_tb;
     @(posedge clk);
     #(reset_ns);
     rst_n = 1'b0;
-    sink_beat = 0;
     $display("[%0d] rst_n asserted", cycle);
   endtask
 
@@ -568,18 +638,19 @@ module cdef_search_tb;
     repeat (cycles) @(posedge clk);
     #(reset_ns);
     rst_n = 1'b1;
+    sink_beat = 0;
     core_first_cycle = 1'b1;
     release_cycle = cycle;
     ready_delay = -1;
-    discard_watch[0] = 1;
-    discard_watch[1] = 1;
+    port_waiting[0] = 1'b1;
+    port_waiting[1] = 1'b1;
     $display("[%0d] rst_n released", cycle);
   endtask
 
   // Time the first copy after a core reset
   // The core reset falls during a frame, so no handshake is in flight and the
   // first copy takes a single request and acknowledge. The readies must rise
-  // within COPY_RING_CYCLES ring_clk cycles, which two handshakes exceed.
+  // within COPY_READY_NS of the release, which two handshakes exceed.
   task automatic check_ready_delay();
     int waited;
     waited = 0;
@@ -592,9 +663,9 @@ module cdef_search_tb;
     end
     $display("[%0d] readies rose %0d cycles (%.1f ns) after the core reset's release", cycle, ready_delay,
              ready_delay * period_ns);
-    if (ready_delay * period_ns > COPY_RING_CYCLES * 10.0) begin
-      fail($sformatf("readies rose %.1f ns after the release, beyond one copy handshake (%0d ring_clk cycles)",
-                     ready_delay * period_ns, COPY_RING_CYCLES));
+    if (ready_delay * period_ns > COPY_READY_NS) begin
+      fail($sformatf("readies rose %.1f ns after the release, beyond one copy handshake (%.1f ns)",
+                     ready_delay * period_ns, COPY_READY_NS));
     end
   endtask
 
@@ -610,11 +681,18 @@ module cdef_search_tb;
       int slot;
       @(posedge ring_clk);
       ring_edge++;
+
+      // Note an idle cycle seen by the node, from the last edge of its quiet window
+      if (ring_rst_n && ring_edge >= ring_release_edge + RING_QUIET_EDGES && !ring_in_valid) begin
+        ring_idle_seen = 1'b1;
+      end
+
       @(negedge ring_clk);
       slot = ring_edge % RING_SLOTS;
       if (!ring_rst_n) begin
-        if (ring_out_valid) begin
-          fail("ring_out_valid high while ring_rst_n is asserted");
+        if (ring_reset_edges >= RESET_EDGES && ring_out_valid) begin
+          fail($sformatf("ring_out_valid high %0d rising edges of ring_clk after ring_rst_n was asserted",
+                         ring_reset_edges));
         end
       end else if (ring_out_valid !== ring_exp_valid[slot]) begin
         fail($sformatf("ring_out_valid %0d after ring edge %0d, expected %0d", ring_out_valid, ring_edge,
@@ -643,7 +721,7 @@ module cdef_search_tb;
     ring_in_data = value;
     edge_number = ring_edge + 1;
     slot = edge_number % RING_SLOTS;
-    ring_exp_valid[slot] = ring_rst_n && edge_number > ring_release_edge + 3;
+    ring_exp_valid[slot] = ring_rst_n && edge_number > ring_release_edge + RING_QUIET_EDGES && ring_idle_seen;
     ring_exp_byte[slot] = passed;
     ring_exp_mask[slot] = mask;
   endtask
@@ -674,14 +752,13 @@ module cdef_search_tb;
                              output logic [7:0] answer);
     int edge_number;
     ring_byte(byte0, passed0, 8'hFF, edge_number);
-    ring_space();
     ring_byte(byte1, byte1, 8'hFF, edge_number);
-    ring_space();
     ring_byte(byte2, passed2, mask2, edge_number);
     ring_idle(1);
     @(negedge ring_clk);
     #1.0;
     answer = ring_got[edge_number % RING_SLOTS];
+    ring_space();
   endtask
 
   // Register accesses served by the engine
@@ -895,6 +972,7 @@ module cdef_search_tb;
     ring_release_edge = ring_edge;
     $display("[%0d] ring_rst_n released", cycle);
     core_reset_release(core_cycles);
+    ring_idle(RING_QUIET_EDGES + 3);
   endtask
 
   task automatic ring_reset_pulse(input int cycles);
@@ -911,7 +989,7 @@ module cdef_search_tb;
     $display("[%0d] ring_rst_n released", cycle);
   endtask
 
-  task automatic finish_run();
+  task automatic finish_test();
     if (sink_index != output_count) begin
       fail($sformatf("%0d of %0d preset lists received", sink_index, output_count));
     end
@@ -922,10 +1000,45 @@ module cdef_search_tb;
     end
     $display("[%0d] %s: %0d recon and %0d source beats taken, %0d preset lists checked", cycle, test_name,
              stream_taken[0], stream_taken[1], output_count);
-    if (!failed) begin
-      $display("BENCH PASS");
-    end
-    $finish;
+  endtask
+
+  // Assert both resets and clear the bench for the next test of a run
+  task automatic restart_bench();
+    @(posedge clk);
+    #(reset_ns);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    foreach (ring_exp_valid[i]) ring_exp_valid[i] = 1'b0;
+    $display("[%0d] both resets asserted for the next test", cycle);
+    wait_cycles(8);
+    in_valid[0] = 1'b0;
+    in_valid[1] = 1'b0;
+    entry_count = 0;
+    output_count = 0;
+    sink_index = 0;
+    sink_beat = 0;
+    stream_entry[0] = 0;
+    stream_entry[1] = 0;
+    stream_beat[0] = 0;
+    stream_beat[1] = 0;
+    stall_percent[0] = 0;
+    stall_percent[1] = 0;
+    port_hold[0] = 1'b0;
+    port_hold[1] = 1'b0;
+    port_waiting[0] = 1'b1;
+    port_waiting[1] = 1'b1;
+    ready_mode = READY_HIGH;
+    ready_budget = -1;
+    drop_phase = 0;
+    inputs_blocked = 1'b0;
+    outputs_blocked = 1'b0;
+    ring_gap = 0;
+    frames_done = 0;
+    status_refused = 1'b0;
+    status_committed = 1'b0;
+    release_cycle = -1;
+    ready_delay = -1;
+    test_start_cycle = cycle;
   endtask
 
   // Sustained workload and its figures
@@ -1119,7 +1232,6 @@ module cdef_search_tb;
       fail("no reconstruction transfer in progress to reset");
     end
     rst_n = 1'b0;
-    sink_beat = 0;
     $display("[%0d] rst_n asserted in mid-superblock", cycle);
     core_reset_release(12);
     check_ready_delay();
@@ -1177,15 +1289,19 @@ module cdef_search_tb;
     end
     ring_reset_pulse(4);
 
-    // Bytes at the first three edges after the release are dropped
+    // Drop bytes in the quiet window, and after it until an idle cycle
     ring_present(8'h00, 8'h00, 8'hFF, edge_number);
     ring_byte({1'b1, ADDR_WIDTH_LO}, 8'h00, 8'hFF, edge_number);
     ring_byte(8'h11, 8'h00, 8'hFF, edge_number);
     if (edge_number != ring_release_edge + 3) begin
       fail("the quiet window was not driven on the first three ring edges");
     end
+    ring_byte(8'h00, 8'h00, 8'hFF, edge_number);
+    ring_byte({1'b1, ADDR_WIDTH_LO}, 8'h00, 8'hFF, edge_number);
+    ring_byte(8'h22, 8'h00, 8'hFF, edge_number);
+    ring_idle(RING_QUIET_EDGES + 3);
     ring_read(ADDR_WIDTH_LO, 8'hF0, 8'hFF, value);
-    $display("[%0d] ring bytes in the quiet window ignored, the fourth edge taken", cycle);
+    $display("[%0d] ring bytes in the quiet window and before the first idle cycle ignored", cycle);
     check_reset_registers();
 
     // The core finishes its frame and keeps its copy
@@ -1203,7 +1319,7 @@ module cdef_search_tb;
     // Reset the ring again in mid-frame, with figures in the core
     wait (stream_entry[0] == 2 && stream_beat[0] >= 200);
     ring_reset_pulse(4);
-    ring_idle(4);
+    ring_idle(RING_QUIET_EDGES + 3);
     check_reset_registers();
     wait_outputs(3, 0);
     frames_done = 3;
@@ -1326,127 +1442,512 @@ module cdef_search_tb;
     read_figures(frames, sb_cycles, select_cycles);
   endtask
 
+  // Assert the core reset at a fraction of a clk cycle after a rising edge
+  task automatic core_reset_at(input real fraction);
+    @(posedge clk);
+    #(period_ns * fraction);
+    rst_n = 1'b0;
+    $display("[%0d] rst_n asserted %.2f of a cycle after the rising edge", cycle, fraction);
+  endtask
+
+  task automatic core_release_at(input int cycles, input real fraction);
+    repeat (cycles) @(posedge clk);
+    #(period_ns * fraction);
+    rst_n = 1'b1;
+    sink_beat = 0;
+    core_first_cycle = 1'b1;
+    release_cycle = cycle;
+    ready_delay = -1;
+    port_waiting[0] = 1'b1;
+    port_waiting[1] = 1'b1;
+    $display("[%0d] rst_n released %.2f of a cycle after the rising edge", cycle, fraction);
+  endtask
+
+  // Source waits at its first beat through a core reset until recon offers its own
+  task automatic test_first_pairing();
+    add_output(0);
+    add_output(1);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(1, 1, 1'b0, 0, 0);
+    port_hold[0] = 1'b1;
+    inputs_blocked = 1'b1;
+    start_resets(20);
+    program_set(0, 1'b1);
+    wait_copied();
+
+    // Offer the source's first beat alone
+    wait_cycles(400);
+    if (!in_valid[1] || !in_first[1]) begin
+      fail("the source producer is not offering its first beat");
+    end
+    if (stream_taken[1] != 0) begin
+      fail($sformatf("source took %0d beats of a frame with no recon first beat offered", stream_taken[1]));
+    end
+    $display("[%0d] source first beat offered alone for 400 cycles: not taken", cycle);
+
+    // Reset the core alone, then let recon start the frame
+    core_reset_at(0.5);
+    core_release_at(12, 0.5);
+    wait_cycles(100);
+    if (stream_taken[1] != 0) begin
+      fail("source took a beat after the core reset with no recon first beat offered");
+    end
+    inputs_blocked = 1'b0;
+    port_hold[0] = 1'b0;
+    $display("[%0d] recon offers its first beat", cycle);
+    wait_outputs(1, 0);
+    if (entry_start_cycle[0] < 0) begin
+      fail("frame 0 has no start cycle");
+    end
+
+    // Offer the next frame's first beat on source alone between frames
+    program_set(1, 1'b1);
+    wait_copied();
+    port_hold[0] = 1'b1;
+    inputs_blocked = 1'b1;
+    entry_go[1] = 1'b1;
+    wait_cycles(300);
+    if (!in_valid[1] || !in_first[1]) begin
+      fail("the source producer is not offering frame 1's first beat");
+    end
+    $display("[%0d] source first beat of frame 1 offered alone for 300 cycles: not taken", cycle);
+    inputs_blocked = 1'b0;
+    port_hold[0] = 1'b0;
+    wait_outputs(2, 0);
+  endtask
+
+  // Resets asserted and released in mid-cycle, during inputs, preset beats and ring bytes
+  task automatic test_reset_edges();
+    int edge_number;
+    logic [7:0] value;
+    add_output(0);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(0, 0, 1'b0, 0, 0);
+    stall_percent[0] = 20;
+    stall_percent[1] = 20;
+    inputs_blocked = 1'b1;
+    start_resets(20);
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+
+    // Reset the core in mid-superblock
+    wait (stream_entry[0] == 0 && stream_beat[0] >= 200);
+    core_reset_at(0.5);
+    core_release_at(12, 0.7);
+    check_ready_delay();
+
+    // Reset the core with preset beats flowing
+    ready_budget = 2;
+    wait (sink_index == 0 && sink_beat == 1);
+    core_reset_at(0.1);
+    core_release_at(12, 0.9);
+    ready_budget = -1;
+    entry_go[2] = 1'b1;
+
+    // Reset the ring in mid-cycle with a byte on ring_out and inputs flowing
+    wait (stream_entry[0] == 2 && stream_beat[0] >= 100);
+    ring_byte(8'h00, 8'h80, 8'hFF, edge_number);
+    ring_byte({1'b0, ADDR_STATUS}, {1'b0, ADDR_STATUS}, 8'hFF, edge_number);
+    #3.3;
+    if (!ring_out_valid) begin
+      fail("no byte on ring_out to reset");
+    end
+    ring_rst_n = 1'b0;
+    foreach (ring_exp_valid[i]) ring_exp_valid[i] = 1'b0;
+    shadow = REG_RESET;
+    status_refused = 1'b0;
+    status_committed = 1'b0;
+    $display("[%0d] ring_rst_n asserted 4.3 ns after a ring_clk edge", cycle);
+    repeat (4) @(posedge ring_clk);
+    #6.1;
+    ring_rst_n = 1'b1;
+    ring_release_edge = ring_edge;
+    $display("[%0d] ring_rst_n released 6.1 ns after a ring_clk edge", cycle);
+    ring_in_valid = 1'b0;
+    ring_idle(RING_QUIET_EDGES + 3);
+    ring_read(ADDR_STATUS, 8'h00, 8'hFB, value);
+
+    // The core keeps its copy and finishes the frame
+    wait_outputs(1, 0);
+  endtask
+
+  // A set committed during a frame applies to the next, which is offered at once
+  task automatic test_commit_back_to_back();
+    add_output(0);
+    add_output(1);
+    add_output(0);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(1, 1, 1'b1, 0, 0);
+    add_entry(0, 2, 1'b1, 0, 0);
+    inputs_blocked = 1'b1;
+    start_resets(20);
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+
+    // Commit a new frame size while frame 0's last preset beat waits
+    ready_budget = 3;
+    wait (stream_entry[0] == 1 && stream_entry[1] == 1);
+    $display("[%0d] both producers offer frame 1's first beats as frame 0's inputs end", cycle);
+    wait (sink_index == 0 && sink_beat == 3 && preset_seen_valid);
+    program_set(1, 1'b1);
+    if (sink_index != 0 || !preset_valid) begin
+      fail("frame 0's last preset beat was not held through the commit");
+    end
+    ready_budget = -1;
+
+    // Clear enable by a commit during frame 1
+    wait (stream_entry[0] == 1 && stream_beat[0] >= 100);
+    ring_write(ADDR_CONTROL, 8'h00);
+    ring_write(ADDR_COMMIT, 8'h00);
+    $display("[%0d] committed enable clear during frame 1", cycle);
+    wait (stream_entry[0] == 2 && stream_entry[1] == 2);
+    inputs_blocked = 1'b1;
+    $display("[%0d] both producers offer frame 2's first beats as frame 1's inputs end", cycle);
+    wait_outputs(2, 0);
+    outputs_blocked = 1'b1;
+    wait_cycles(3000);
+    $display("[%0d] enable clear: no frame started in 3000 cycles after frame 1", cycle);
+
+    // Enable again and run frame 2
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+    outputs_blocked = 1'b0;
+    wait_outputs(3, 0);
+  endtask
+
+  // Core reset during the index beats of a list
+  task automatic test_preset_first();
+    add_output(0);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(0, 0, 1'b0, 0, 0);
+    inputs_blocked = 1'b1;
+    start_resets(20);
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+
+    // Take beats 0 to 2 and hold the index beat
+    ready_budget = 3;
+    wait (sink_index == 0 && sink_beat == 3 && preset_seen_valid);
+    wait_cycles(20);
+    if (!preset_valid || preset_first) begin
+      fail($sformatf("expected the index beat waiting, seen valid %0d first %0d", preset_valid, preset_first));
+    end
+    core_reset_at(0.4);
+    core_release_at(12, 0.4);
+    ready_budget = -1;
+    entry_go[1] = 1'b1;
+
+    // The next beat starts a new list
+    wait (preset_valid);
+    if (!preset_first) begin
+      fail("the first preset beat after the core reset has preset_first low");
+    end
+    $display("[%0d] first preset beat after the core reset has preset_first high", cycle);
+    wait_outputs(1, 0);
+  endtask
+
+  // Packets cut short or run long by idle cycles, and a ring reset in a packet
+  task automatic test_ring_framing();
+    int         edge_number;
+    logic [7:0] value;
+    add_output(0);
+    add_entry(0, 0, 1'b0, 0, 0);
+    start_resets(20);
+
+    // A write cut short before its data byte has no effect
+    ring_write(ADDR_LAMBDA_LO, 8'h3C);
+    ring_byte(8'h00, 8'h00, 8'h7F, edge_number);
+    ring_byte({1'b1, ADDR_LAMBDA_LO}, {1'b1, ADDR_LAMBDA_LO}, 8'hFF, edge_number);
+    ring_idle(1);
+    $display("[%0d] write to LAMBDA_LO cut short after byte 1", cycle);
+    ring_write(ADDR_LAMBDA_HI, 8'hA5);
+    ring_read(ADDR_LAMBDA_LO, 8'h3C, 8'hFF, value);
+    ring_read(ADDR_LAMBDA_HI, 8'hA5, 8'hFF, value);
+    $display("[%0d] the cut write had no effect, the next write landed", cycle);
+
+    // A packet cut short for another node keeps the usual hop count
+    ring_byte(8'h02, 8'h01, 8'hFF, edge_number);
+    ring_byte({1'b1, ADDR_LAMBDA_LO}, {1'b1, ADDR_LAMBDA_LO}, 8'hFF, edge_number);
+    ring_idle(1);
+    ring_read(ADDR_LAMBDA_LO, 8'h3C, 8'hFF, value);
+
+    // Bytes after the third before an idle cycle pass unchanged and are not served
+    shadow[ADDR_DAMPING[2:0]] = 8'h02;
+    ring_byte(8'h00, 8'h80, 8'hFF, edge_number);
+    ring_byte({1'b1, ADDR_DAMPING}, {1'b1, ADDR_DAMPING}, 8'hFF, edge_number);
+    ring_byte(8'h02, 8'h02, 8'hFF, edge_number);
+    ring_byte(8'h00, 8'h00, 8'hFF, edge_number);
+    ring_byte({1'b1, ADDR_CONTROL}, {1'b1, ADDR_CONTROL}, 8'hFF, edge_number);
+    ring_byte(8'h01, 8'h01, 8'hFF, edge_number);
+    ring_idle(1);
+    ring_read(ADDR_DAMPING, 8'h02, 8'hFF, value);
+    ring_read(ADDR_CONTROL, 8'h00, 8'hFF, value);
+    $display("[%0d] bytes after a packet's third passed unchanged and not served", cycle);
+
+    // Release the ring reset while bytes pass with no idle cycle
+    ring_byte(8'h00, 8'h80, 8'hFF, edge_number);
+    ring_byte({1'b1, ADDR_LAMBDA_LO}, {1'b1, ADDR_LAMBDA_LO}, 8'hFF, edge_number);
+    ring_reset_pulse(3);
+    while (ring_edge < ring_release_edge + RING_QUIET_EDGES + 4) begin
+      ring_present(8'(ring_edge % 3 == 0 ? 8'h00 : ring_edge % 3 == 1 ? {1'b1, ADDR_LAMBDA_LO} : 8'h77), 8'h00,
+                   8'hFF, edge_number);
+      @(posedge ring_clk);
+      #1.0;
+    end
+    ring_idle(1);
+    $display("[%0d] bytes up to ring edge %0d after the release neither passed nor served", cycle,
+             edge_number - ring_release_edge);
+    ring_read(ADDR_LAMBDA_LO, 8'h00, 8'hFF, value);
+    $display("[%0d] the first packet after an idle cycle was served", cycle);
+    check_reset_registers();
+
+    // Serve a packet at the fourth edge after an idle third edge
+    ring_reset_pulse(3);
+    ring_present(8'h00, 8'h00, 8'hFF, edge_number);
+    ring_byte({1'b1, ADDR_LAMBDA_LO}, 8'h00, 8'hFF, edge_number);
+    ring_idle(1);
+    if (ring_edge != ring_release_edge + 2) begin
+      fail("the quiet window was not driven on the first three ring edges");
+    end
+    ring_write(ADDR_LAMBDA_LO, 8'h5A);
+    ring_read(ADDR_LAMBDA_LO, 8'h5A, 8'hFF, value);
+    $display("[%0d] idle at the third edge after the release, the packet from the fourth served", cycle);
+
+    // Run a frame from the ring's set
+    inputs_blocked = 1'b1;
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+    entry_go[0] = 1'b1;
+    wait_outputs(1, 0);
+  endtask
+
   // Watchdog
   initial begin
     void'($value$plusargs("watchdog=%d", watchdog_limit));
     #1;
-    while (cycle < watchdog_limit) begin
+    while (cycle - test_start_cycle < watchdog_limit) begin
       #(period_ns * 1000.0);
     end
     fail($sformatf("watchdog: %0d cycles", watchdog_limit));
   end
 
-  // Run the selected test
+  // Run the selected tests in turn
+  string test_list = "workload";
+  string test_names [$];
   string test_cases [$];
-  bit    test_started = 1'b0;
+  int    test_serial = 0;
   bit    test_done = 1'b0;
 
+  function automatic bit select_cases(input string name);
+    case (name)
+      "workload":            test_cases = '{"workload"};
+      "stalls":              test_cases = '{"workload"};
+      "back_to_back":        test_cases = '{"workload", "second"};
+      "sizes":               test_cases = '{"one", "three", "edge"};
+      "directions":          test_cases = '{"directions"};
+      "core_reset":          test_cases = '{"workload", "one"};
+      "ring_reset":          test_cases = '{"one", "noisy"};
+      "config":              test_cases = '{"one", "directions"};
+      "preset_hold":         test_cases = '{"workload"};
+      "impulses":            test_cases = '{"impulses", "strip"};
+      "first_pairing":       test_cases = '{"one", "noisy"};
+      "reset_edges":         test_cases = '{"one"};
+      "commit_back_to_back": test_cases = '{"one", "impulses"};
+      "preset_first":        test_cases = '{"one"};
+      "ring_framing":        test_cases = '{"one"};
+      default:               return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
   initial begin
+    int start;
     stall_percent[0] = 0;
     stall_percent[1] = 0;
     in_take[0] = 1'b0;
     in_take[1] = 1'b0;
     stream_beat[0] = 0;
     stream_beat[1] = 0;
-    void'($value$plusargs("test=%s", test_name));
-    $display("[0] test %s", test_name);
-    case (test_name)
-      "workload":     test_cases = '{"workload"};
-      "stalls":       test_cases = '{"workload"};
-      "back_to_back": test_cases = '{"workload", "second"};
-      "sizes":        test_cases = '{"one", "three", "edge"};
-      "directions":   test_cases = '{"directions"};
-      "core_reset":   test_cases = '{"workload", "one"};
-      "ring_reset":   test_cases = '{"one", "noisy"};
-      "config":       test_cases = '{"one", "directions"};
-      "preset_hold":  test_cases = '{"workload"};
-      "impulses":     test_cases = '{"impulses", "strip"};
-      default:        fail({"unknown test ", test_name});
-    endcase
-    void'($value$plusargs("case=%s", test_cases[0]));
-    foreach (test_cases[i]) begin
-      load_case(i, test_cases[i]);
+    void'($value$plusargs("test=%s", test_list));
+    $display("[0] test %s", test_list);
+
+    // Split a list such as first_pairing,reset_edges
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        test_names.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
     end
-    test_started = 1'b1;
-    wait (test_done);
-    finish_run();
+
+    foreach (test_names[index]) begin
+      test_name = test_names[index];
+      if (!select_cases(test_name)) begin
+        fail({"unknown test ", test_name});
+      end
+      if (index > 0) begin
+        restart_bench();
+        $display("[%0d] test %s", cycle, test_name);
+      end else begin
+        void'($value$plusargs("case=%s", test_cases[0]));
+      end
+      foreach (test_cases[i]) begin
+        load_case(i, test_cases[i]);
+      end
+      test_done = 1'b0;
+      test_serial++;
+      wait (test_done);
+      finish_test();
+    end
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
   end
 
   // Keep each test in its own process
   initial begin
-    wait (test_started);
-    case (test_name)
-      "workload": begin
-        test_workload();
-        test_done = 1'b1;
-      end
-      "stalls": begin
-        test_stalls();
-        test_done = 1'b1;
-      end
-      default: ;
-    endcase
-  end
-
-  initial begin
-    wait (test_started);
-    case (test_name)
-      "back_to_back": begin
-        test_back_to_back();
-        test_done = 1'b1;
-      end
-      "sizes": begin
-        test_sizes();
-        test_done = 1'b1;
-      end
-      default: ;
-    endcase
-  end
-
-  initial begin
-    wait (test_started);
-    case (test_name)
-      "directions": begin
-        test_single();
-        test_done = 1'b1;
-      end
-      "core_reset": begin
-        test_core_reset();
-        test_done = 1'b1;
-      end
-      default: ;
-    endcase
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_name == "ring_reset") begin
-      test_ring_reset();
-      test_done = 1'b1;
+    int serial;
+    serial = 0;
+    forever begin
+      wait (test_serial > serial);
+      serial = test_serial;
+      case (test_name)
+        "workload": begin
+          test_workload();
+          test_done = 1'b1;
+        end
+        "stalls": begin
+          test_stalls();
+          test_done = 1'b1;
+        end
+        default: ;
+      endcase
     end
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "config") begin
-      test_config();
-      test_done = 1'b1;
+    int serial;
+    serial = 0;
+    forever begin
+      wait (test_serial > serial);
+      serial = test_serial;
+      case (test_name)
+        "back_to_back": begin
+          test_back_to_back();
+          test_done = 1'b1;
+        end
+        "sizes": begin
+          test_sizes();
+          test_done = 1'b1;
+        end
+        default: ;
+      endcase
     end
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "preset_hold") begin
-      test_preset_hold();
-      test_done = 1'b1;
+    int serial;
+    serial = 0;
+    forever begin
+      wait (test_serial > serial);
+      serial = test_serial;
+      case (test_name)
+        "directions": begin
+          test_single();
+          test_done = 1'b1;
+        end
+        "core_reset": begin
+          test_core_reset();
+          test_done = 1'b1;
+        end
+        default: ;
+      endcase
     end
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "impulses") begin
-      test_impulses();
-      test_done = 1'b1;
+    int serial;
+    serial = 0;
+    forever begin
+      wait (test_serial > serial);
+      serial = test_serial;
+      case (test_name)
+        "ring_reset": begin
+          test_ring_reset();
+          test_done = 1'b1;
+        end
+        "config": begin
+          test_config();
+          test_done = 1'b1;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  initial begin
+    int serial;
+    serial = 0;
+    forever begin
+      wait (test_serial > serial);
+      serial = test_serial;
+      case (test_name)
+        "preset_hold": begin
+          test_preset_hold();
+          test_done = 1'b1;
+        end
+        "impulses": begin
+          test_impulses();
+          test_done = 1'b1;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  initial begin
+    int serial;
+    serial = 0;
+    forever begin
+      wait (test_serial > serial);
+      serial = test_serial;
+      case (test_name)
+        "first_pairing": begin
+          test_first_pairing();
+          test_done = 1'b1;
+        end
+        "reset_edges": begin
+          test_reset_edges();
+          test_done = 1'b1;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  initial begin
+    int serial;
+    serial = 0;
+    forever begin
+      wait (test_serial > serial);
+      serial = test_serial;
+      case (test_name)
+        "commit_back_to_back": begin
+          test_commit_back_to_back();
+          test_done = 1'b1;
+        end
+        "preset_first": begin
+          test_preset_first();
+          test_done = 1'b1;
+        end
+        "ring_framing": begin
+          test_ring_framing();
+          test_done = 1'b1;
+        end
+        default: ;
+      endcase
     end
   end
 

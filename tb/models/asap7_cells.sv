@@ -20,6 +20,18 @@ module DFFASRHQNx1_ASAP7_75t_L (
 
 endmodule
 
+module DFFHQNx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic D,
+  output logic QN
+);
+
+  always_ff @(posedge CLK) begin
+    QN <= ~D;
+  end
+
+endmodule
+
 module ICGx1_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
