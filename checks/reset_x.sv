@@ -5,7 +5,7 @@
 module reset_x_tb;
 
   localparam int HOLD_CYCLES = 6;
-  localparam int SETTLE_CYCLES = 2;
+  localparam int SETTLE_CYCLES = 3;
   localparam int RUN_CYCLES = 40;
 
   logic         clk = 1'b0;
@@ -15,6 +15,7 @@ module reset_x_tb;
   logic         recon_ready;
   logic         source_ready;
   logic         preset_valid;
+  logic         preset_first;
   logic         preset_last;
   logic [63:0]  preset_data;
   logic         ring_out_valid;
@@ -40,6 +41,7 @@ module reset_x_tb;
     .source_data    (128'd0),
     .preset_valid   (preset_valid),
     .preset_ready   (1'b1),
+    .preset_first   (preset_first),
     .preset_last    (preset_last),
     .preset_data    (preset_data),
     .ring_clk       (ring_clk),
@@ -61,10 +63,10 @@ module reset_x_tb;
   always @(negedge clk) begin
     if (core_watch) begin
       core_samples++;
-      if ($isunknown({recon_ready, source_ready, preset_valid, preset_last, scan_out})) begin
+      if ($isunknown({recon_ready, source_ready, preset_valid, preset_first, preset_last, scan_out})) begin
         unknowns++;
-        $error("reset_x_tb: at %0.3f ns recon_ready %b, source_ready %b, preset_valid %b, preset_last %b, scan_out %h",
-               $realtime, recon_ready, source_ready, preset_valid, preset_last, scan_out);
+        $error("reset_x_tb: at %0.3f ns recon_ready %b, source_ready %b, preset_valid %b, preset_first %b, preset_last %b, scan_out %h",
+               $realtime, recon_ready, source_ready, preset_valid, preset_first, preset_last, scan_out);
       end
     end
   end
@@ -79,7 +81,7 @@ module reset_x_tb;
     end
   end
 
-  // Assert a core reset, watch from two cycles on, and release it
+  // Assert a core reset, watch from three cycles on, and release it
   task automatic core_reset();
     rst_n = 1'b0;
     repeat (SETTLE_CYCLES) @(posedge clk);
@@ -102,8 +104,8 @@ module reset_x_tb;
     // Start both resets together from an unknown state
     $display("reset_x_tb: both resets asserted at power-up");
     #0.1;
-    $display("reset_x_tb: at start recon_ready %b, source_ready %b, preset_valid %b, preset_last %b, ring_out_valid %b",
-             recon_ready, source_ready, preset_valid, preset_last, ring_out_valid);
+    $display("reset_x_tb: at start recon_ready %b, source_ready %b, preset_valid %b, preset_first %b, preset_last %b, ring_out_valid %b",
+             recon_ready, source_ready, preset_valid, preset_first, preset_last, ring_out_valid);
     fork
       core_reset();
       ring_reset();

@@ -60,7 +60,7 @@ set_output_delay {*}$outside -max 400 [get_ports source_ready]
 set_output_delay {*}$outside -min 0 [get_ports source_ready]
 
 # Preset interface
-set preset_outputs [get_ports {preset_valid preset_last preset_data[*]}]
+set preset_outputs [get_ports {preset_valid preset_first preset_last preset_data[*]}]
 set_input_delay {*}$outside -max 480 [get_ports preset_ready]
 set_input_delay {*}$outside -min 0 [get_ports preset_ready]
 set_output_delay {*}$outside -max 400 $preset_outputs

@@ -51,7 +51,7 @@ set core_inputs [get_ports {recon_valid recon_first recon_data[*] source_valid s
   preset_ready scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
   scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
   scan_in[14] scan_in[15]}]
-set core_outputs [get_ports {recon_ready source_ready preset_valid preset_last preset_data[*] scan_out[0]
+set core_outputs [get_ports {recon_ready source_ready preset_valid preset_first preset_last preset_data[*] scan_out[0]
   scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]
   scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay {*}$outside -max 4500 $core_inputs

@@ -7,6 +7,8 @@ concrete cases through it step by step, recomputed its budgets, and
 reported only faults that they could show with a failing case. The plan
 was changed wherever the table gives a fix, and the specification and
 the interface document describe the design after those changes.
+Findings DR-18 to DR-22 came from a second pass over the plan once the
+design had been built, and the design now follows their fixes.
 
 The last column names the run that checks each finding. Runs of the
 top-level testbench (``cdef_search_tb``) are given by their ``+test``
@@ -197,3 +199,66 @@ not been run yet.
        notes require both instances to be placed on a multiple of it.
      - Static IR drop with bump feeds at sign-off (planned). The
        placement rule stands in the integration notes
+   * - DR-18
+     - Each input port opened the frame on its own first beat. With the
+       source's first beat of frame ``N`` taken while the reconstruction
+       stream offered nothing, a core reset made the source port discard
+       the rest of ``N``, and the engine then paired reconstruction ``N``
+       with source ``N + 1``.
+     - Serious
+     - The two first beats are taken together at one edge, only while a
+       frame may start. A first beat offered alone waits unaccepted. A
+       waiting port raises its registered ready only for a beat it has
+       already seen, so it discards a beat without the first flag in two
+       cycles and never takes a first beat by accident.
+     - ``+test=first_pairing`` (source first beat alone, core reset,
+       then both streams, against the model)
+   * - DR-19
+     - Ready and valid outputs were ANDed with the asynchronously
+       asserted output of a synchroniser, so ``recon_ready``,
+       ``source_ready``, ``preset_valid`` and ``ring_out_valid`` could
+       fall at any point in a cycle, off the clock edge that a receiver
+       samples on.
+     - Serious
+     - Two retiming flops follow the stages inside every synchroniser,
+       and only their output resets the logic and gates the outputs.
+       They are kit cells, so synthesis cannot merge them across the
+       three core synchronisers. The ring synchroniser has one stage,
+       which keeps the quiet time at three ``ring_clk`` cycles.
+     - ``+test=reset_edges`` (each reset asserted in mid-cycle during
+       traffic, every output checked to change only at a rising edge)
+   * - DR-20
+     - With both producers holding the first beats of frame ``N + 1``
+       as frame ``N`` ends, the next frame could start before a set
+       committed during ``N`` had reached the core.
+     - Serious
+     - No change needed. The core requests a fresh copy after each
+       frame's last preset beat and takes no first beat until the copy
+       has arrived, about 30 core cycles for an unchanged set and 100
+       for a changed one. A set committed during ``N`` applies from
+       ``N + 1``, and a commit that clears enable stops the engine at the
+       next frame boundary.
+     - ``+test=commit_back_to_back`` (new size committed during ``N``,
+       enable cleared under steady traffic), ``+test=back_to_back``
+   * - DR-21
+     - A receiver could not tell where a preset list began after a core
+       reset had cut the previous list short, because only the last beat
+       was marked.
+     - Minor
+     - New output ``preset_first``, high with ``preset_valid`` on beat 0
+       of every list and held with the data. After a core reset the next
+       beat sent is beat 0 of a new list. A receiver drops an unfinished
+       list on ``preset_first``.
+     - ``+test=preset_first`` (core reset during the index beats),
+       ``+test=core_reset``
+   * - DR-22
+     - Ring bytes of a packet could be separated by idle cycles, so a
+       node that lost a byte, or came out of a ring reset in mid-packet,
+       stayed out of step and served a wrong byte as a write.
+     - Serious
+     - Packets are framed by idle cycles. A node restarts its byte count
+       on every idle cycle, never serves a packet cut short or the bytes
+       after a third, and after a ring reset takes and passes on no byte
+       until it has seen an idle cycle.
+     - ``+test=ring_framing`` (a write cut after byte 1, then a whole
+       write, and a ring reset released in mid-packet)

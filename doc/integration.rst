@@ -41,8 +41,8 @@ loaded with 10 fF.
      - Input 480 ps, output 400 ps
    * - Presets
      - East
-     - ``preset_valid``, ``preset_last``, ``preset_data[63:0]`` out,
-       ``preset_ready`` in
+     - ``preset_valid``, ``preset_first``, ``preset_last``,
+       ``preset_data[63:0]`` out, ``preset_ready`` in
      - Output 400 ps, input 480 ps
    * - Register ring
      - South
@@ -108,10 +108,19 @@ and ``ring_out_data`` of one node to ``ring_in_valid`` and
 count has reached zero, so the master addresses an instance by its
 position in the chain. The ring has no back-pressure.
 
+Idle cycles frame the packets. The master sends the three bytes of a
+packet on consecutive ``ring_clk`` cycles and leaves at least one idle
+cycle (``ring_in_valid`` low) before the next packet. Every node starts
+counting bytes afresh after an idle cycle, so a packet that lost a byte
+on its way is passed on but never served, and the nodes are in step
+again at the next packet.
+
 After ``ring_rst_n`` rises, the master must stay quiet for three
 ``ring_clk`` cycles. A byte presented at any of the first three rising
 edges after the release is neither taken nor passed on, and the byte at
-the fourth edge is taken. The count holds when ``ring_rst_n`` is
+the fourth edge is taken. After the release a node also waits for an idle
+cycle at its input before it takes or passes on a byte, so the tail of a
+packet that was under way during the reset is dropped. The count holds when ``ring_rst_n`` is
 released in step with ``ring_clk``, meeting the recovery time of the
 first edge. If your reset is released without regard to ``ring_clk``,
 keep the master quiet for one cycle more. With a common ``ring_rst_n``
@@ -122,9 +131,11 @@ Reset sequencing
 ----------------
 
 The two resets are independent, and either can be asserted alone. Each
-is asserted asynchronously and released through the block's own
-synchroniser, two ``clk`` edges for ``rst_n`` and three ``ring_clk``
-edges for ``ring_rst_n``. The logic behind them resets synchronously, so
+passes the block's own synchroniser in both directions, so the logic and
+the port handshakes see it only at clock edges. The assertion acts at the
+second rising edge after the reset falls, for both resets. The release
+acts at the fourth ``clk`` edge after ``rst_n`` rises and at the third
+``ring_clk`` edge after ``ring_rst_n`` rises. The logic behind them resets synchronously, so
 each clock must run while its reset is asserted and during the release.
 ``scan_mode`` holds both synchronised resets inactive.
 
@@ -139,9 +150,11 @@ At power-up you can use this order:
    enable set.
 
 A core reset alone abandons the current frame. Its preset list is cut
-off without ``preset_last``, so the receiver must drop a list that ends
-without a last beat. The producers must restart with a first-flagged
-beat, because the engine discards beats until each port presents one. A
+off without ``preset_last``, and the next list starts with
+``preset_first``, so the receiver must drop an unfinished list when
+``preset_first`` arrives. The producers must restart with a first-flagged
+beat, because the engine discards beats until both ports present one, and
+takes the two first beats together. A
 ring reset alone returns the ring's registers to their defaults and
 clears the commit, while the core keeps its last copy and goes on with
 its frame. The master must commit again before the core takes a new

@@ -56,6 +56,10 @@ synchronous to ``ring_clk``. Data is sampled on the rising edge.
      - out, in
      - 1, 1
      - Preset beat handshake
+   * - ``preset_first``
+     - out
+     - 1
+     - Marks the first beat of a frame's output
    * - ``preset_last``
      - out
      - 1
@@ -99,11 +103,9 @@ stitched in the layout.
 
 A transfer takes place on a rising edge of ``clk`` at which both valid and
 ready are high. A valid output stays high, with its data unchanged, until
-the transfer. Ready outputs do not depend combinationally on the valid
-inputs. While the engine waits for a frame's first beat and holds a
-committed set with enable set, both input readies stay high, so beats
-ahead of a frame are discarded at full rate. Inside a frame a ready can
-rise and fall in any cycle.
+the transfer, and the producers on the input ports must do the same.
+Ready outputs are registers and do not depend combinationally on the
+valid inputs. Inside a frame a ready can rise and fall in any cycle.
 
 Frame geometry
 --------------
@@ -167,23 +169,53 @@ First-beat flags
 ----------------
 
 ``recon_first`` and ``source_first`` must be high on the first beat of a
-frame (superblock 0, first luma beat) and low on every other beat. A beat
-that the engine accepts while it waits for a frame start and that has
-its first flag low is discarded. Inside a frame the flag is ignored.
+frame (superblock 0, first luma beat) and low on every other beat. Inside
+a frame the flag is ignored.
 
-Each port starts its frame independently. The frame is open from the
-first accepted first-flagged beat on either port. A port takes no beat of
-the next frame until the current frame's last preset beat has been
-transferred and the engine holds a committed configuration with enable
-set.
+The two first beats of a frame are taken together, at the same rising
+edge of ``clk``, and never one alone. A frame can start only while the
+engine is idle and holds a configuration copy with enable set (see
+Configuration copy). A first beat that is offered before its partner on
+the other port waits, unaccepted, until the other port offers its own.
+
+While a port waits for a first beat, after a core reset and after each
+frame's last preset beat, it discards the beats that have the first flag
+low. Because ready is a register, the port raises it only for a beat
+that it has already seen at its input, so each discarded beat takes at
+least two cycles. The port then lowers ready for the next beat until it
+has seen it, so a first beat is never taken by accident. Discarding, like
+the start of a frame, needs a configuration copy with enable set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat waiting at a port
+     - Beat at the other port
+     - Result
+   * - First flag low
+     - Any
+     - Discarded, one beat every two cycles or slower
+   * - First flag high
+     - First flag high
+     - Both taken at the same edge, and the frame starts
+   * - First flag high
+     - None, or first flag low
+     - Waits, ready low
+
+Each port then takes exactly the frame's beats. After its last beat it
+takes nothing until the frame's last preset beat has been transferred.
 
 Preset output
 -------------
 
 After the last superblock of a frame has been processed, the engine
 selects the frame's presets and sends ``3 + ceil(N/16)`` beats, where
-``N`` is the number of superblocks. ``preset_last`` is high on the last
-beat only.
+``N`` is the number of superblocks. ``preset_first`` is high on beat 0
+only and ``preset_last`` on the last beat only. Both are held with the
+data while ``preset_valid`` is high and ``preset_ready`` low. A receiver
+must drop any unfinished list when it sees ``preset_first``, because a
+core reset can cut a list short, and the next beat after the reset is
+beat 0 of a new list.
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +261,28 @@ The ring is a chain of nodes on ``ring_clk``. A byte is transferred on
 each rising edge of ``ring_clk`` at which ``ring_in_valid`` is high. The
 ring has no back-pressure. Each byte taken is passed on to
 ``ring_out_valid`` and ``ring_out_data`` exactly one ``ring_clk`` cycle
-later, changed as described below. Bytes of a packet may be separated by
-idle cycles.
+later, changed as described below.
+
+Packets are framed by idle cycles. The three bytes of a packet must be
+sent on consecutive cycles of ``ring_clk``, and packets must be separated
+by at least one idle cycle (``ring_in_valid`` low). A node counts the
+bytes from each idle cycle on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input since the last idle cycle
+     - Result
+   * - Three bytes
+     - A packet, passed on or served as described below
+   * - One or two bytes
+     - Passed on as they came, with byte 0 handled as usual, and never
+       served
+   * - Bytes after the third
+     - Passed on unchanged, and never served
+
+A packet that lost a byte upstream therefore has no effect on any
+register.
 
 A packet is three bytes:
 
@@ -376,16 +428,28 @@ commit that reaches the ring in the same ``ring_clk`` cycle as the ring
 captures the set for a copy is taken by the next copy.
 
 From the start of a frame until its last preset beat has been
-transferred, no copy is taken. A commit during a frame therefore applies
-from the next frame on. A commit with enable clear stops the engine
-from taking the next frame, and the input readies stay low.
+transferred, no copy is taken. After that beat, the core asks the ring
+for the committed set again and takes no first beat of the next frame
+until the copy has arrived. A set committed during frame ``N`` therefore
+applies from frame ``N + 1``, even when both producers already offer the
+first beats of ``N + 1`` as ``N`` ends. A commit with enable clear stops
+the engine at the next frame boundary, and the input readies stay low.
+
+The copy between frames takes about 30 core cycles when the committed
+set is unchanged (one handshake) and about 100 core cycles when it has
+changed, because a changed set is taken by the second handshake and the
+ports then wait four more cycles.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a
-synchroniser into its own clock domain. Every ready and valid output
-falls in the same cycle as its reset is asserted.
+Each reset is asserted asynchronously and passes a synchroniser into its
+own clock domain, followed by two retiming flops. Every output therefore
+changes only just after a rising edge of its own clock, even when
+``rst_n`` or ``ring_rst_n`` falls in the middle of a cycle. A ready or
+valid output falls just after the second rising edge of its clock after
+its reset is asserted. A transfer at either of those two edges still
+takes place.
 
 Core reset (``rst_n``) alone:
 
@@ -394,28 +458,41 @@ Core reset (``rst_n``) alone:
   frame is cut off without a last beat, so the receiver can tell it
   from a whole one.
 - ``recon_ready``, ``source_ready`` and ``preset_valid`` are low from the
-  assertion of ``rst_n`` until after it is released. The ring and its
-  registers are not affected.
-- After the release, the core requests the committed set and keeps both
+  second rising edge of ``clk`` after ``rst_n`` falls until after it is
+  released. The ring and its registers are not affected.
+- The core's reset ends just after the fourth rising edge of ``clk``
+  after ``rst_n`` rises. The core then requests the committed set and keeps both
   input readies low until it holds one with enable set. It then discards
-  beats on each port until that port presents a first-flagged beat.
+  beats on each port and starts the next frame as described under
+  First-beat flags.
+- A first beat that waited at one port during the reset is still paired
+  with the other port's first beat. The next preset beat sent is beat 0
+  of a new list, with ``preset_first`` high.
 
 Ring reset (``ring_rst_n``) alone:
 
 - The ring's registers return to their reset values and the committed
-  set is cleared (STATUS bit 1 low). ``ring_out_valid`` is low.
+  set is cleared (STATUS bit 1 low). ``ring_out_valid`` is low from the
+  second rising edge of ``ring_clk`` after ``ring_rst_n`` falls.
 - The core keeps its last copy and goes on with its frame. Until a set
   is committed again, the core's requests copy nothing.
 - The ring master must stay quiet for three ``ring_clk`` cycles after
   ``ring_rst_n`` rises. A byte presented at any of the first three rising
   edges of ``ring_clk`` after the release is neither taken nor passed
-  on. The byte at the fourth edge is taken.
+  on. The byte at the fourth edge is taken if the input was idle at the
+  third.
+- After a ring reset, the node takes and passes on no byte until it has
+  seen an idle cycle at its input, where the third edge after the release
+  counts. The tail of a packet that is passing as the reset ends is
+  therefore neither served nor passed on (``ring_out_valid`` stays low),
+  and the next packet after an idle cycle is served.
 
 First cycle after a core reset ends: the input readies and
 ``preset_valid`` are low, so a beat presented there is not transferred.
-When the ring already holds a committed set with enable set, the input
-readies rise within 60 ns (six ``ring_clk`` cycles) of the end of a core
-reset, the time of at most two copy handshakes.
+When the ring already holds a committed set with enable set, a port
+raises its ready for a waiting beat within 40 ns of the release of
+``rst_n`` when no copy handshake was in progress at the reset, the time
+of one handshake, and within 70 ns otherwise.
 
 Where requests meet
 -------------------

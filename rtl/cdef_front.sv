@@ -33,7 +33,7 @@ module cdef_front #(
   output logic [LANES*5-1:0]   strength_scale
 );
 
-  logic         frame_open;
+  logic         pair_first;
   logic         recon_opened;
   logic         source_opened;
   logic [17:0]  recon_total;
@@ -100,18 +100,14 @@ module cdef_front #(
     recon_total <= source_total + edge_beats + corner_beats;
   end
 
-  // Open the frame on the first port to see its first beat
+  // Open the frame when both ports take their first beats
+  assign pair_first = recon_valid && recon_first && source_valid && source_first;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_open <= 1'b0;
       frame_start <= 1'b0;
     end else begin
-      frame_start <= (recon_opened || source_opened) && !frame_open;
-      if (frame_end) begin
-        frame_open <= 1'b0;
-      end else if (recon_opened || source_opened) begin
-        frame_open <= 1'b1;
-      end
+      frame_start <= recon_opened || source_opened;
     end
   end
 
@@ -122,8 +118,8 @@ module cdef_front #(
     .in_ready     (recon_ready),
     .in_first     (recon_first),
     .in_data      (recon_data),
+    .pair_first   (pair_first),
     .frame_enable (frame_enable),
-    .frame_open   (frame_open),
     .frame_end    (frame_end),
     .beat_total   (recon_total),
     .opened       (recon_opened),
@@ -139,8 +135,8 @@ module cdef_front #(
     .in_ready     (source_ready),
     .in_first     (source_first),
     .in_data      (source_data),
+    .pair_first   (pair_first),
     .frame_enable (frame_enable),
-    .frame_open   (frame_open),
     .frame_end    (frame_end),
     .beat_total   (source_total),
     .opened       (source_opened),

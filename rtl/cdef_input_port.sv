@@ -7,8 +7,8 @@ module cdef_input_port (
   output logic         in_ready,
   input  logic         in_first,
   input  logic [127:0] in_data,
+  input  logic         pair_first,
   input  logic         frame_enable,
-  input  logic         frame_open,
   input  logic         frame_end,
   input  logic [17:0]  beat_total,
   output logic         opened,
@@ -29,7 +29,7 @@ module cdef_input_port (
   logic        final_beat;
   logic        transfer;
   logic        accept;
-  logic        allow_next;
+  logic        wait_ready;
 
   logic         pin_valid;
   logic         pin_valid_next;
@@ -73,7 +73,11 @@ module cdef_input_port (
   assign fill_next = fill + {1'b0, pin_move} - {1'b0, out_take};
 
   // Decide whether the next cycle may take a beat
-  assign allow_next = (state_next == TAKING) || ((state_next == WAIT_FIRST) && !frame_end && (frame_enable || frame_open));
+  // While waiting, ready rises only for the beat already at the pin: a beat
+  // without the first flag, or a first beat while the other port holds one
+  // too. Both ports then take their first beats at the same edge, because
+  // a producer holds a beat until it is taken.
+  assign wait_ready = frame_enable && !in_ready && in_valid && (!in_first || pair_first);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,7 +93,11 @@ module cdef_input_port (
       fill <= fill_next;
       write_slot <= write_slot ^ pin_move;
       read_slot <= read_slot ^ out_take;
-      in_ready <= allow_next && !(pin_valid_next && (fill_next == 2'd2));
+      if (state_next == TAKING) begin
+        in_ready <= !(pin_valid_next && (fill_next == 2'd2));
+      end else begin
+        in_ready <= (state_next == WAIT_FIRST) && !frame_end && wait_ready;
+      end
     end
   end
 

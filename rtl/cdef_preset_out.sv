@@ -15,6 +15,7 @@ module cdef_preset_out (
   input  logic [5:0]    pair_index,
   output logic          preset_valid,
   input  logic          preset_ready,
+  output logic          preset_first,
   output logic          preset_last,
   output logic [63:0]   preset_data,
   output logic          done
@@ -46,9 +47,9 @@ module cdef_preset_out (
   logic [3:0]   preset_count;
   logic [15:0]  preset_field [8];
   logic [63:0]  header_data;
-  logic [64:0]  beat_next;
+  logic [65:0]  beat_next;
   logic         spare_valid;
-  logic [64:0]  spare;
+  logic [65:0]  spare;
   logic         take;
   logic         advance;
 
@@ -167,7 +168,7 @@ module cdef_preset_out (
     assign index_data[4*i +: 4] = {1'b0, assembly[3*i +: 3]};
   end
 
-  assign beat_next = {beat == last_beat, header ? header_data : index_data};
+  assign beat_next = {beat == 6'd0, beat == last_beat, header ? header_data : index_data};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,16 +192,17 @@ module cdef_preset_out (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       preset_valid <= 1'b0;
+      preset_first <= 1'b0;
       preset_last <= 1'b0;
       preset_data <= 64'd0;
       spare_valid <= 1'b0;
     end else begin
       if (advance && spare_valid) begin
         preset_valid <= 1'b1;
-        {preset_last, preset_data} <= spare;
+        {preset_first, preset_last, preset_data} <= spare;
       end else if (advance && push) begin
         preset_valid <= 1'b1;
-        {preset_last, preset_data} <= beat_next;
+        {preset_first, preset_last, preset_data} <= beat_next;
       end else if (advance) begin
         preset_valid <= 1'b0;
       end

@@ -12,6 +12,8 @@ module cdef_reset_sync #(
   logic [STAGES-1:0] stage_qn;
   logic [STAGES-1:0] stage_d;
   logic              release_n;
+  logic              retime_qn;
+  logic              retime_n;
 
   // Stages alternate between the cell's two asynchronous inputs, because
   // the cell has only QN. An even stage reads 1 in reset and 0 once
@@ -48,7 +50,24 @@ module cdef_reset_sync #(
     assign release_n = ~stage_qn[STAGES-1];
   end
 
+  // Retime the assertion to the clock
+  // Two plain flops follow the chain, so the reset reaches the logic and the
+  // port gates only at a rising edge, however rst_n falls. They are cells
+  // here because synthesis would merge equal registers of the synchronisers,
+  // and a flop inside this wrapper stays out of the scan chains.
+  DFFHQNx1_ASAP7_75t_L u_retime0 (
+    .CLK (clk),
+    .D   (release_n),
+    .QN  (retime_qn)
+  );
+
+  DFFHQNx1_ASAP7_75t_L u_retime1 (
+    .CLK (clk),
+    .D   (retime_qn),
+    .QN  (retime_n)
+  );
+
   // Hold the reset inactive in test
-  assign sync_rst_n = release_n | scan_mode;
+  assign sync_rst_n = retime_n | scan_mode;
 
 endmodule

@@ -46,6 +46,8 @@ module cdef_ring (
   localparam logic [9:0]  RESET_SB_COUNT = 10'd510;
   localparam logic [15:0] SB_LIMIT       = 16'd512;
 
+  logic        aligned;
+  logic        take;
   logic [1:0]  byte_index;
   logic        serve;
   logic        write;
@@ -90,8 +92,24 @@ module cdef_ring (
   logic [7:0]  response;
   logic [7:0]  forward_data;
 
+  // Find the packet boundaries
+  // After a reset the node stays out of step until it sees an idle cycle,
+  // so the tail of a packet that was passing is dropped. An idle input at
+  // the last reset edge counts, to keep the quiet time after the release.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aligned <= !in_valid;
+    end else if (!in_valid) begin
+      aligned <= 1'b1;
+    end
+  end
+
+  assign take = in_valid && aligned;
+
   // Track packet bytes
-  assign access       = in_valid && byte_index == 2'd2 && serve;
+  // Every idle cycle restarts the count. Bytes beyond the third stay at
+  // index 3 and pass unchanged.
+  assign access       = take && byte_index == 2'd2 && serve;
   assign write_access = access && write;
 
   always_ff @(posedge clk) begin
@@ -100,7 +118,9 @@ module cdef_ring (
       serve      <= 1'b0;
       write      <= 1'b0;
       address    <= 7'h00;
-    end else if (in_valid) begin
+    end else if (!take) begin
+      byte_index <= 2'd0;
+    end else begin
       case (byte_index)
         2'd0: begin
           serve      <= !in_data[7] && in_data[6:0] == 7'h00;
@@ -112,7 +132,7 @@ module cdef_ring (
           byte_index <= 2'd2;
         end
         default: begin
-          byte_index <= 2'd0;
+          byte_index <= 2'd3;
         end
       endcase
     end
@@ -307,8 +327,8 @@ module cdef_ring (
       out_valid <= 1'b0;
       out_data  <= 8'h00;
     end else begin
-      out_valid <= in_valid;
-      if (in_valid) begin
+      out_valid <= take;
+      if (take) begin
         out_data <= forward_data;
       end
     end

@@ -15,6 +15,7 @@ module cdef_search #(
   input  logic [127:0] source_data,
   output logic         preset_valid,
   input  logic         preset_ready,
+  output logic         preset_first,
   output logic         preset_last,
   output logic [63:0]  preset_data,
   input  logic         ring_clk,
@@ -99,8 +100,9 @@ module cdef_search #(
 
   // Gate the port handshakes from synchronisers of their own
   // The core reset fans out to every register, so the ready and valid gates
-  // take copies that are placed at their edges. Each releases with the
-  // core's, and the handshakes behind them are low for many cycles after.
+  // take copies that are placed at their edges. Each asserts and releases at
+  // the same edge as the core's, and the handshakes behind them are low for
+  // many cycles after a release.
   cdef_reset_sync #(
     .STAGES (2)
   ) u_west_reset (
@@ -119,10 +121,12 @@ module cdef_search #(
     .sync_rst_n  (east_rst_n)
   );
 
-  // Three stages hold the ring in reset for the first three ring_clk edges
-  // after ring_rst_n rises, which is the ring master's quiet time.
+  // Hold the ring in reset for three ring_clk edges after the release
+  // One stage and the two retiming flops give the ring master's quiet time
+  // of three cycles, and the retiming flops settle a metastable release at
+  // 100 MHz.
   cdef_reset_sync #(
-    .STAGES (3)
+    .STAGES (1)
   ) u_ring_reset (
     .clk         (ring_clk),
     .async_rst_n (ring_rst_n),
@@ -274,12 +278,13 @@ module cdef_search #(
     .lambda       (lambda),
     .preset_valid (selection_preset_valid),
     .preset_ready (preset_ready),
+    .preset_first (preset_first),
     .preset_last  (preset_last),
     .preset_data  (preset_data),
     .done         (select_done)
   );
 
-  // Drop readies and valids as soon as their reset asserts
+  // Drop readies and valids with their reset
   assign recon_ready    = front_recon_ready && west_rst_n;
   assign source_ready   = front_source_ready && west_rst_n;
   assign preset_valid   = selection_preset_valid && east_rst_n;

@@ -13,6 +13,7 @@ module cdef_selection (
   input  logic [15:0]   lambda,
   output logic          preset_valid,
   input  logic          preset_ready,
+  output logic          preset_first,
   output logic          preset_last,
   output logic [63:0]   preset_data,
   output logic          done
@@ -93,6 +94,7 @@ module cdef_selection (
     .pair_index     (pair_index),
     .preset_valid   (preset_valid),
     .preset_ready   (preset_ready),
+    .preset_first   (preset_first),
     .preset_last    (preset_last),
     .preset_data    (preset_data),
     .done           (done)
