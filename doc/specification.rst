@@ -492,7 +492,14 @@ inactive, and ``scan_en`` is the shift enable.
 The core uses synchronous resets, because the scan flops of ASAP7 have
 no asynchronous reset. Each reset port passes an asynchronous-assert,
 synchronous-release synchroniser into its own domain, built from the
-kit's ``DFFASRHQNx1``.
+kit's ``DFFASRHQNx1``. Two retiming flops (``DFFHQNx1``) follow the
+stages inside every synchroniser, and only their output resets the logic
+and gates the port handshakes. The assertion therefore reaches the
+logic and the ports only at a rising edge of the domain's clock, however
+the reset pin falls, and the retiming flops also settle a metastable
+assertion. They are instantiated as cells, because synthesis would
+otherwise merge the equal registers of the three core synchronisers, and
+as flops of a synchroniser they stay out of the scan chains.
 
 .. list-table::
    :header-rows: 1
@@ -501,35 +508,53 @@ kit's ``DFFASRHQNx1``.
      - Port
      - Domain
      - Stages
+     - Retiming flops
+     - Assertion at the output, edges
+     - Release at the output, edges
    * - ``u_core_reset``
      - ``rst_n``
      - ``clk``
      - 2
+     - 2
+     - 2
+     - 4
    * - ``u_west_reset``
      - ``rst_n``
      - ``clk``
      - 2
+     - 2
+     - 2
+     - 4
    * - ``u_east_reset``
      - ``rst_n``
      - ``clk``
      - 2
+     - 2
+     - 2
+     - 4
    * - ``u_ring_reset``
      - ``ring_rst_n``
      - ``ring_clk``
+     - 1
+     - 2
+     - 2
      - 3
 
-The third stage of the ring synchroniser gives the ring master's quiet
-time of three ``ring_clk`` cycles after a ring reset. ``recon_ready`` and
+The edges are rising edges of the domain's clock after the reset pin
+falls or rises. The ring synchroniser has a single stage, because with
+the two retiming flops it already gives the ring master's quiet time of
+three ``ring_clk`` cycles after a ring reset, and at 100 MHz each
+retiming flop has a full 10 ns to settle. ``recon_ready`` and
 ``source_ready`` are ANDed with the output of ``u_west_reset``,
 ``preset_valid`` with that of ``u_east_reset`` and ``ring_out_valid``
-with the ring's, so each falls as soon as its reset is asserted. The two
-port copies of the core synchroniser are placed at their edges, because
-the core's own synchronised reset reaches some 20,000 registers through a
-buffer tree that is too slow for a port budget. They release on the same
-edge as the core's, and a copy that releases a cycle apart is harmless,
-because the readies and ``preset_valid`` stay low for many cycles after a
-core reset. Because the flops reset synchronously,
-the clock of a domain must run while its reset is asserted.
+with the ring's. The two port copies of the core synchroniser are placed
+at their edges, because the core's own synchronised reset reaches some
+20,000 registers through a buffer tree that is too slow for a port
+budget. They assert and release on the same edges as the core's, and a
+copy that releases a cycle apart is harmless, because the readies and
+``preset_valid`` stay low for many cycles after a core reset. Because the
+flops reset synchronously, the clock of a domain must run while its reset
+is asserted.
 
 Clock gates sit behind ``cdef_clock_gate``, a wrapper around the kit's
 ICG cell. The test enable of every gate is ``scan_en``, and every enable
@@ -562,7 +587,13 @@ raises its request while idle, the ring captures the committed set and
 the core's status into transfer registers and raises the acknowledge,
 and the core copies the set after the acknowledge has passed its
 synchroniser. The data buses are stable whenever they are read, and the
-constraints give them a maximum delay in place of a false path.
+constraints give them a maximum delay in place of a false path. After
+each frame's last preset beat the core requests a fresh copy, and it
+takes no first beat of the next frame until that copy has arrived, so a
+set committed during frame ``N`` applies from frame ``N + 1``. A copy
+takes one handshake when the set is unchanged, about 30 core cycles, and
+two handshakes and four settling cycles when it has changed, about 100
+core cycles.
 
 Scan
 ----
@@ -633,7 +664,7 @@ First floorplan
 
 The outline is a rectangle at 56% utilisation, macros included. It is
 fixed at RTL freeze from the cell area of the scan netlist, with every
-flop at its ``SDFH`` area, and it stays fixed after that. The figures
+flop at its ``SDFH`` area, and it changes after that only with the RTL. The figures
 below are the first estimate, and the macro sizes come from the SRAM
 abstracts.
 
@@ -711,12 +742,15 @@ With about 9,000 um2 of standard cells the block needs
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at ``LANES`` = 14. Its scan netlist has 15,758.9 um2 of
-standard cells with each of its 21,043 flops at the ``SDFHx1`` area, so
-the block needs ``(15,758.9 + 51,008.2) / 0.56 = 119,227`` um2. The
-height stays at 350.46 um (1,298 rows of 0.27 um, four 84.24 um macro
-pitches and the rows above and below them), which gives a width of
-340.20 um, rounded up to the site grid of 0.054 um:
+The RTL was frozen at ``LANES`` = 14 with 15,758.9 um2 of standard cells
+in its scan netlist, which gave an outline of 340.254 x 350.460 um. The
+changes for findings DR-18 to DR-22 of the design review (paired first
+beats, retimed resets, ``preset_first`` and ring framing) leave a scan
+netlist of 15,715.6 um2, with each of its 21,053 flops at the ``SDFHx1``
+area, so the block needs ``(15,715.6 + 51,008.2) / 0.56 = 119,150`` um2.
+The height stays at 350.46 um (1,298 rows of 0.27 um, four 84 um macros at
+a pitch of 86.4 um and the rows above and below them), which gives a
+width of 339.981 um, rounded up to the site grid of 0.054 um:
 
 .. list-table::
    :header-rows: 1
@@ -724,23 +758,25 @@ pitches and the rows above and below them), which gives a width of
    * - Figure
      - Value
    * - Outline
-     - 340.254 x 350.460 um
+     - 339.984 x 350.460 um
    * - Core area
-     - 119,245 um2
+     - 119,151 um2
    * - Macro area
      - 51,008.2 um2 (estimate from the SRAM abstracts)
    * - Standard cells at the scan area
-     - 15,758.9 um2
+     - 15,715.6 um2
    * - Utilisation at the outline
      - 56.0%
 
-The bands keep the plan's macro columns (17 um and two pairs of
-88.5 um), and the logic bands share the remaining width in the plan's
-proportions: west ports 18.36 um, datapath 64.27 um, selector 41.32 um
-and east port 22.30 um. Placement, the ``scan_en`` tree and timing
-repair add cells, so the placed design reads about 59.6%.
-
-A table pair is two macro columns of 33.25 um and the 22 um channel.
+The bands keep the plan's input buffer column of 17 um. Each table pair
+is 91.5 um wide, two macro columns of 33.25 um and a channel of 25 um,
+3 um wider than planned, because global routing overflowed by a track or
+two in table pair B's channel beside the joints, where the pins of both
+columns and the SRAM clock feeds meet. Stacked macros stand 2.4 um apart
+for the pins at each joint. The logic bands share the remaining width in
+the plan's proportions: west ports 17.58 um, datapath 61.52 um, selector
+39.55 um and east port 21.34 um. Placement, the ``scan_en`` tree and
+timing repair add cells, so the placed design reads about 59.7%.
 The reconstruction and source ports are on the west edge and the preset
 port on the east edge. The ring, the clock and reset pins and the scan
 ports are on the south edge, with ``clk`` near the middle.

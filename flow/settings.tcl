@@ -39,12 +39,15 @@ set macro_grid_y 2.16
 set macro_pin_tracks {0.012 0.048}
 
 # Floorplan: bands west to east, in um, of the plan's 305.5 um outline.
-# Logic bands take up what the outline gives beyond the macro columns.
+# Logic bands take up what the outline gives beyond the macro columns. The
+# channel of each table pair is 3 um wider than the plan's 22 um, because
+# global routing overflowed by a track or two beside the joints of table
+# pair B, where the pins of both columns and the SRAM clock feeds meet.
 set band_west 14.0
 set band_buffer 17.0
 set band_datapath 49.0
-set band_pair 88.5
-set band_channel 22.0
+set band_pair 91.5
+set band_channel 25.0
 set band_selector 31.5
 set band_east 17.0
 
