@@ -54,7 +54,7 @@ def main():
     print(f"gds: {len(gds_files)} GDS files, {library.cells()} cells", flush=True)
 
     # Replace each cell's LEF view by its drawn one. The SRAMs have no GDS,
-    # so they keep the pins and obstructions of their LEF.
+    # so they keep the pins and obstructions of their LEF for now.
     replaced = 0
     kept = []
     for cell in list(layout.each_cell()):
@@ -76,6 +76,19 @@ def main():
         print(f"gds: no GDS for {' '.join(unexpected[:20])}", flush=True)
         sys.exit(1)
 
+    # Draw the picture while the SRAMs still show their outlines and pins. The
+    # view takes over the layout that it shows, so it gets a copy.
+    if args.png:
+        picture(layout.dup(), args.png, args.png_width)
+        print(f"gds: wrote {args.png}", flush=True)
+
+    # Stream the SRAMs as empty cells, as black boxes. Drawn from the LEF,
+    # each pin lay 0.024 um from the cell's own M4 supply pins, which the
+    # kit's deck flags at every pin.
+    for name in sorted(set(kept) & set(memories)):
+        layout.cell(name).clear()
+        print(f"gds: {name} streamed as an empty cell", flush=True)
+
     # Write the top cell and what it uses
     layout.cleanup()
     save = kdb.SaveLayoutOptions()
@@ -83,9 +96,6 @@ def main():
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
     print(f"gds: wrote {args.out}", flush=True)
-    if args.png:
-        picture(layout, args.png, args.png_width)
-        print(f"gds: wrote {args.png}", flush=True)
 
 
 def picture(layout, png, width):
