@@ -113,15 +113,17 @@ set kit_lib_dates {INVBUF 220122 SEQ 220123 SIMPLE 211120 AO 211120 OA 211120}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
-set clock_max_slew 40
+# The routed tree's edges came out 1.3 to 1.8 times the builder's estimate,
+# so it aims at 28 ps for the 50 ps limit
+set clock_max_slew 28
 set clock_max_skew 30
 set memory_clock_lead 50
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set memory_clock_buffer_delay 35
 set memory_clock_reach 20
-set memory_clock_step 60
+set memory_clock_step 40
 set memory_clock_stage_delay 30
-set memory_clock_max_stages 4
+set memory_clock_max_stages 6
 set hold_margin 12
 
 # Global and detailed routing
