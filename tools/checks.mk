@@ -13,12 +13,12 @@ CELL_LEFS := $(foreach flavour,L SL R,$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_22
 MEMORY_LEFS := $(foreach memory,fakeram7_256x256 fakeram_256x128 fakeram7_256x32,$(KIT_LEF)/$(memory).lef)
 MEMORY_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv tb/models/fakeram7_256x32.sv
 
-VT_INPUT ?= build/flow/place/3_place.def
+VT_INPUT ?= build/flow/finish/6_final.def
 UTILISATION_DEF ?= build/flow/place/3_place.def
 UTILISATION_LEFS ?= $(CELL_LEFS) $(MEMORY_LEFS)
-TRUNK_INPUT ?= build/flow/route/5_route.odb
+TRUNK_INPUT ?= build/flow/finish/6_final.def
 TRUNK_LEFS ?= $(KIT_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MEMORY_LEFS)
-SCAN_NETLIST ?= build/flow/place/3_place.v
+SCAN_NETLIST ?= build/flow/finish/6_final_logic.v
 SCAN_STITCH_LOG ?= build/flow/place/place.log
 RESET_X_LIST ?= rtl/files.f
 RESET_X_SEED ?= 1

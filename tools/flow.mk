@@ -30,7 +30,7 @@ export FUNC_SDC := constraints/func.sdc
 export SHIFT_SDC := constraints/shift.sdc
 
 .PHONY: lib check-lib check-lib-fault synth floorplan place eqcheck early check-floorplan check-floorplan-fault \
-  check-flow-fault images ci-flow cts route finish gds views signoff FORCE
+  check-flow-fault images ci-flow cts route eco finish gds views signoff FORCE
 FORCE:
 
 # Aged slow library
@@ -144,16 +144,45 @@ $(FLOW_BUILD)/route/5_route.odb: $(FLOW_BUILD)/route/inputs.sha
 	$(LOG_CHECK) $(@D)/route.log
 	grep "^route\|^stage" $(@D)/route.log
 
+# Last repairs of slow edges on the routed design, in two rounds: drivers
+# sized up first, then wires split where that was not enough. Each round
+# and the final timing run in sessions of their own, because the timer's
+# view of a design routed again in the same session is not to be trusted.
+eco: $(FLOW_BUILD)/eco/5_eco.odb
+
+$(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route/5_route.odb FORCE
+	@$(STAMP) $@ -s "$$($(LAYPNR) -version 2>&1 | head -1)" -s "threads $(ROUTE_THREADS)" \
+	  $(CORNER_SCRIPTS) flow/eco.tcl flow/report_routed.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/route/5_route.odb
+
+$(FLOW_BUILD)/eco/5_eco.odb: $(FLOW_BUILD)/eco/inputs.sha
+	mkdir -p $(@D)
+	STAGE_OUT=$(@D) ROUTED_DB=$(FLOW_BUILD)/route/5_route.odb ECO_ROUND=1 ECO_OUT=$(@D)/5_eco_1.odb \
+	  /usr/bin/time -f "stage eco round 1: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/eco.tcl >$(@D)/eco_1.log 2>&1 \
+	  || (tail -30 $(@D)/eco_1.log; exit 1)
+	STAGE_OUT=$(@D) ROUTED_DB=$(@D)/5_eco_1.odb ECO_ROUND=2 ECO_OUT=$@ \
+	  /usr/bin/time -f "stage eco round 2: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/eco.tcl >$(@D)/eco_2.log 2>&1 \
+	  || (tail -30 $(@D)/eco_2.log; exit 1)
+	STAGE_OUT=$(@D) REPORT_DB=$@ REPORT_LABEL=eco \
+	  /usr/bin/time -f "stage eco report: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/report_routed.tcl >$(@D)/report.log 2>&1 \
+	  || (tail -30 $(@D)/report.log; exit 1)
+	$(LOG_CHECK) $(@D)/eco_1.log
+	$(LOG_CHECK) $(@D)/eco_2.log
+	$(LOG_CHECK) $(@D)/report.log
+	grep -h "^eco\|^stage" $(@D)/eco_1.log $(@D)/eco_2.log $(@D)/report.log
+
 # Fill, supplies and the final database, DEF and netlists
 finish: $(FLOW_BUILD)/finish/6_final.odb
 
-$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/route/5_route.odb FORCE
+$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/eco/5_eco.odb FORCE
 	@$(STAMP) $@ -s "$$($(LAYPNR) -version 2>&1 | head -1)" -s "threads $(FLOW_THREADS)" \
-	  $(CORNER_SCRIPTS) flow/finish.tcl $(FLOW_BUILD)/route/5_route.odb
+	  $(CORNER_SCRIPTS) flow/finish.tcl $(FLOW_BUILD)/eco/5_eco.odb
 
 $(FLOW_BUILD)/finish/6_final.odb: $(FLOW_BUILD)/finish/inputs.sha
 	mkdir -p $(@D)
-	STAGE_OUT=$(@D) ROUTED_DB=$(FLOW_BUILD)/route/5_route.odb \
+	STAGE_OUT=$(@D) ROUTED_DB=$(FLOW_BUILD)/eco/5_eco.odb \
 	  /usr/bin/time -f "stage finish: %e s wall, %M KB" \
 	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/finish.tcl >$(@D)/finish.log 2>&1 \
 	  || (tail -30 $(@D)/finish.log; exit 1)
