@@ -141,7 +141,9 @@ each clock must run while its reset is asserted and during the release.
 
 At power-up you can use this order:
 
-#. Assert both resets with both clocks running.
+#. Assert both resets with both clocks running, and hold your valids and
+   readies on the engine's ports low for the first two edges of each
+   clock, while the engine's handshake outputs are not yet defined.
 #. Release ``ring_rst_n`` and keep the ring quiet as above.
 #. Write the frame size, lambda, damping and CONTROL with enable set,
    then write COMMIT.

@@ -451,6 +451,11 @@ valid output falls just after the second rising edge of its clock after
 its reset is asserted. A transfer at either of those two edges still
 takes place.
 
+At power-up the handshake outputs hold whatever their flops powered up
+with until the second rising edge of their clock with the reset
+asserted. Keep the neighbouring valids and readies low, or ignore the
+handshakes, until then.
+
 Core reset (``rst_n``) alone:
 
 - The current frame is abandoned. The error tables, best-so-far store

@@ -112,6 +112,7 @@ module cdef_search_tb;
   int  stall_percent [2];
   bit  in_take [2];
   bit  inputs_blocked = 1'b0;
+  bit  core_powered = 1'b0;
 
   // Expected preset lists
   int  output_count = 0;
@@ -285,9 +286,15 @@ module cdef_search_tb;
     core_first_cycle = 1'b0;
     forever begin
       @(negedge clk);
-      in_take[0] = in_valid[0] && recon_ready;
-      in_take[1] = in_valid[1] && source_ready;
-      preset_take = preset_valid && preset_ready;
+
+      // Ignore the handshakes until the power-up reset has acted, because
+      // the flops behind them hold whatever they powered up with until then
+      if (core_reset_edges >= RESET_EDGES) begin
+        core_powered = 1'b1;
+      end
+      in_take[0] = core_powered && in_valid[0] && recon_ready;
+      in_take[1] = core_powered && in_valid[1] && source_ready;
+      preset_take = core_powered && preset_valid && preset_ready;
 
       if (!rst_n && core_reset_edges >= RESET_EDGES && (recon_ready || source_ready || preset_valid)) begin
         fail($sformatf("ready or valid high %0d rising edges of clk after rst_n was asserted", core_reset_edges));
