@@ -126,8 +126,9 @@ $(FLOW_BUILD)/cts/4_cts.odb: $(FLOW_BUILD)/cts/inputs.sha
 	$(LOG_CHECK) $(@D)/cts.log
 	grep "^cts\|^stage" $(@D)/cts.log
 
-# Global and detailed routing. The detailed router takes ROUTE_THREADS.
-ROUTE_THREADS ?= 8
+# Global and detailed routing. The detailed router takes ROUTE_THREADS, held
+# at 4 because the routes differ with the thread count and route_3 ran at 4.
+ROUTE_THREADS ?= 4
 
 route: $(FLOW_BUILD)/route/5_route.odb
 
