@@ -64,5 +64,15 @@ in mode ``func``. Placed runs use ideal clocks.
      - 0
      - 60.3% of 119,245 um2
 
+   * - ``route_3``
+     - 6c18471
+     - detailed route, ECO, fill, GDS; whole sign-off ``signoff_5``
+     - +13.5 (+18.8 by sign-off)
+     - 0
+     - +1.5 at ``FF`` (+0.8 by sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - 59.7% of 119,151 um2
+
 ``lanes.rst`` records how ``LANES`` was set. The ``signoff_*.txt`` files
 hold short excerpts of the sign-off reports of the routed layout.
