@@ -30,7 +30,7 @@ export FUNC_SDC := constraints/func.sdc
 export SHIFT_SDC := constraints/shift.sdc
 
 .PHONY: lib check-lib check-lib-fault synth floorplan place eqcheck early check-floorplan check-floorplan-fault \
-  check-flow-fault images ci-flow cts route eco finish gds views signoff FORCE
+  check-flow-fault images ci-flow cts route eco finish gds views memory-clocks signoff FORCE
 FORCE:
 
 # Aged slow library
@@ -230,6 +230,15 @@ $(FLOW_BUILD)/views/cdef_search_%.lib: $(FLOW_BUILD)/views/func_undriven.sdc
 	  || (tail -30 $(@D)/views_$*.log; exit 1)
 	$(LOG_CHECK) $(@D)/views_$*.log
 	grep "^views\|^stage" $(@D)/views_$*.log
+
+# Clock lead of each SRAM over its launching registers on the final layout
+memory-clocks: $(FLOW_BUILD)/finish/6_final.odb
+	STAGE_OUT=$(FLOW_BUILD)/finish REPORT_DB=$< REPORT_OUT=$(FLOW_BUILD)/finish/memory_clocks.txt \
+	  /usr/bin/time -f "memory-clocks: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/memory_clocks.tcl >$(FLOW_BUILD)/finish/memory_clocks.log 2>&1 \
+	  || (tail -30 $(FLOW_BUILD)/finish/memory_clocks.log; exit 1)
+	$(LOG_CHECK) $(FLOW_BUILD)/finish/memory_clocks.log
+	grep "^memory_clocks" $(FLOW_BUILD)/finish/memory_clocks.log
 
 # Full sign-off of the routed block, then the project's own checks. It runs
 # alone: SIGNOFF_JOBS bounds its memory.
