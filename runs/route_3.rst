@@ -96,11 +96,37 @@ From the ECO stage::
     eco: round 2, 0 pins over their slew limit
     eco: FF             func        238.5          0.0        1.5          0.0
 
+Rebuilt from a clean checkout
+-----------------------------
+
+The layout was built again from an empty build folder at commit 5ce1875
+(``make gds views``, four threads a stage, 30 minutes) for the whole
+sign-off run ``signoff_6``. Every stage gave the same figures as above:
+the ECO's timing table, the trunk report (16,221.41 um of trunk wire)
+and the SLVT count (2,131 cells) are the same, and the layout picture
+is identical byte for byte. The hand-off views (LEF, Liberty for each
+corner in a session of its own, SPEF, netlist and SDC) were built from
+this layout.
+
+SRAM clock lead after routing
+-----------------------------
+
+``make memory-clocks`` times the final layout on extracted wires at
+``SS_aged`` in ``func`` mode and, for each SRAM, compares the clock
+arrival at its clock pin with the mean arrival at the clock pins of the
+registers that launch its address, enables and first data bit::
+
+    memory_clocks: 22 SRAMs at SS_aged, lead min -21.2 ps, mean 35.4 ps, max 56.5 ps (plan 50 ps)
+
+Table ``a7`` is the only SRAM clocked after its launching registers
+(477.6 ps against their mean of 456.3 ps), and table ``a3`` leads by
+14.4 ps. The other twenty lead by 22 to 57 ps.
+
 Open
 ----
 
 Hold at ``FF`` fell from +10.5 to +1.5 ps, because the sized clock
 buffers moved their subtrees' arrivals. The ECO does not repair hold.
 The trunk share misses 100% by short jogs next to pins. The SRAM clocks
-lead their launching registers by 0 to 50 ps at the tree stage (target
-50 ps); this was not measured after routing.
+lead their launching registers by -21.2 to 56.5 ps after routing, mean
+35.4 ps, against the plan's 50 ps.
