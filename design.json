@@ -76,7 +76,7 @@
       "+test=preset_hold",
       "+test=stalls +seed=2 +case=noisy",
       "+test=stalls +seed=3 +case=edge",
-      "+test=impulses"
+      "+test=impulses,far_taps"
     ]
   },
   "spec": "doc/specification.rst",

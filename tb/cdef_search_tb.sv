@@ -1163,6 +1163,7 @@ module cdef_search_tb;
     int frames;
     int sb_cycles;
     int select_cycles;
+    bit full;
     add_output(0);
     add_entry(0, 0, 1'b1, 0, 0);
     inputs_blocked = 1'b1;
@@ -1173,7 +1174,10 @@ module cdef_search_tb;
     frames_done = 1;
     settle_ring();
     read_figures(frames, sb_cycles, select_cycles);
-    check_figures(0, 0, sb_cycles, select_cycles, 1'b1);
+
+    // Hold sb_cycles to its lower bound only when every superblock is full
+    full = (case_width8[0] % 8 == 0) && (case_height8[0] % 8 == 0);
+    check_figures(0, 0, sb_cycles, select_cycles, full);
   endtask
 
   // Short superblocks, the impulses frame and then the strip
@@ -1758,6 +1762,7 @@ module cdef_search_tb;
       "config":              test_cases = '{"one", "directions"};
       "preset_hold":         test_cases = '{"workload"};
       "impulses":            test_cases = '{"impulses", "strip"};
+      "far_taps":            test_cases = '{"far_taps"};
       "first_pairing":       test_cases = '{"one", "noisy"};
       "reset_edges":         test_cases = '{"one"};
       "commit_back_to_back": test_cases = '{"one", "impulses"};
@@ -1861,7 +1866,7 @@ module cdef_search_tb;
       wait (test_serial > serial);
       serial = test_serial;
       case (test_name)
-        "directions": begin
+        "directions", "far_taps": begin
           test_single();
           test_done = 1'b1;
         end

@@ -63,6 +63,52 @@ def impulse_frame(rng, width, height, chroma_pairs, chroma_range, seed):
     return recon, source
 
 
+def far_tap_plane(width, height, bright, dark, depth, rise):
+    """Horizontal bands with shallow pits, each beside one tap far above it.
+
+    Rows 1 to 5 of every 8-row band are bright and the rest dark, so that
+    every block takes direction 2 with a large variance. Every third pixel
+    of row 3 is a pit, depth below the band, and the pixel above and to its
+    right, its first secondary tap on direction 0, is rise above the pit.
+    All its other taps lie depth above it, so the filter lifts the pit by
+    less than rise, and the clip range must reach the far tap.
+    """
+    luma = np.full((height, width), dark, dtype=np.int64)
+    for top in range(0, height, 8):
+        luma[top + 1:top + 6, :] = bright
+        for column in range(2 + (top // 8) % 3, width - 2, 3):
+            luma[top + 3, column] = bright - depth
+            luma[top + 2, column + 1] = bright - depth + rise
+    return luma
+
+
+def far_tap_frame(rng, width, height, damping, pair, seed):
+    """Far-tap luma and noisy chroma, each source the output of one pair.
+
+    The luma source is then moved on four dark pixels so that the pair's
+    luma sum is 60, four below the step of the stored error, and a single
+    pixel that lands 2 away from the model's output changes the frame error.
+    """
+    luma = far_tap_plane(width, height, 143, 103, 5, 16)
+    recon = [luma] + [rng.integers(100, 156, (height // 2, width // 2)) for _ in range(2)]
+    source = [np.zeros_like(plane) for plane in recon]
+
+    # filter once to find the pair's output
+    recon_beats, source_beats = model.frame_streams(recon, recon, seed)
+    result = model.run_frame(recon_beats, source_beats, width // 8, height // 8, 0, damping, keep=True)
+    for block, row in zip(model.superblocks(width // 8, height // 8), result["rows"]):
+        for plane in range(3):
+            shift = 0 if plane == 0 else 1
+            top, left = block.y0 >> shift, block.x0 >> shift
+            output = row["outputs"][plane][pair]
+            source[plane][top:top + output.shape[0], left:left + output.shape[1]] = output
+
+    # bring the luma sum to 60 on flat dark pixels
+    for column, step in zip((8, 24, 40, 56), (7, 3, 1, 1)):
+        source[0][0, column] += step
+    return recon, source
+
+
 # Case writer
 
 def write_frame_case(name, recon, source, damping, lambda_value, seed):
@@ -101,6 +147,9 @@ def main():
     # Write a strip of 18 superblocks, chroma pair 63 in the first 11 and 44 in the rest
     write_frame_case("strip", *impulse_frame(np.random.default_rng(404), 1096, 16, [63] * 11 + [44] * 7,
                                                    (122, 135), 405), 3, 1, 405)
+
+    # Write a banded frame whose pits lie far below one tap, luma and chroma from pair 63
+    write_frame_case("far_taps", *far_tap_frame(np.random.default_rng(407), 64, 32, 3, 63, 408), 3, 3, 408)
 
 
 if __name__ == "__main__":
