@@ -71,7 +71,7 @@
       "+test=sizes",
       "+test=directions,first_pairing",
       "+test=core_reset,preset_first",
-      "+test=ring_reset,reset_edges",
+      "+test=ring_reset,reset_edges,ring_reset_copy",
       "+test=config,ring_framing",
       "+test=preset_hold",
       "+test=stalls +seed=2 +case=noisy",

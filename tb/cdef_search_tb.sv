@@ -1627,6 +1627,43 @@ module cdef_search_tb;
     wait_outputs(3, 0);
   endtask
 
+  // Ring reset while the core fetches a set committed during the frame before
+  // The changed set needs two handshakes after the last preset beat, about
+  // 100 cycles, so a ring reset asserted 30 cycles after that beat, near the
+  // end of the first handshake, clears the set before the core can take it.
+  // The ring answers no request in reset, so the next frame, already
+  // offered, must wait for the release and then run on the kept set.
+  task automatic test_ring_reset_copy();
+    logic [7:0] value;
+    add_output(0);
+    add_output(0);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(0, 1, 1'b1, 0, 0);
+    inputs_blocked = 1'b1;
+    start_resets(20);
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+
+    // Commit another set during frame 0
+    wait (stream_entry[0] == 0 && stream_beat[0] >= 100);
+    program_set(1, 1'b1);
+    check_status(0);
+
+    // Reset the ring soon after frame 0's list, with frame 1 waiting
+    wait_outputs(1, 0);
+    wait_cycles(30);
+    inputs_blocked = 1'b1;
+    ring_reset_pulse(40);
+    ring_idle(RING_QUIET_EDGES);
+    inputs_blocked = 1'b0;
+    $display("[%0d] no input beat taken while the ring was in reset", cycle);
+    ring_idle(3);
+    ring_read(ADDR_STATUS, 8'h00, 8'hFB, value);
+
+    // Frame 1 runs on the set of frame 0
+    wait_outputs(2, 0);
+  endtask
+
   // Core reset during the index beats of a list
   task automatic test_preset_first();
     add_output(0);
@@ -1768,6 +1805,7 @@ module cdef_search_tb;
       "commit_back_to_back": test_cases = '{"one", "impulses"};
       "preset_first":        test_cases = '{"one"};
       "ring_framing":        test_cases = '{"one"};
+      "ring_reset_copy":     test_cases = '{"far_taps", "one"};
       default:               return 1'b0;
     endcase
     return 1'b1;
@@ -1956,6 +1994,10 @@ module cdef_search_tb;
         end
         "ring_framing": begin
           test_ring_framing();
+          test_done = 1'b1;
+        end
+        "ring_reset_copy": begin
+          test_ring_reset_copy();
           test_done = 1'b1;
         end
         default: ;
