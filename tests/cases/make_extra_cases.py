@@ -106,6 +106,12 @@ def far_tap_frame(rng, width, height, damping, pair, seed):
     # bring the luma sum to 60 on flat dark pixels
     for column, step in zip((8, 24, 40, 56), (7, 3, 1, 1)):
         source[0][0, column] += step
+
+    # check the sum that the case depends on
+    recon_beats, source_beats = model.frame_streams(recon, source, seed)
+    result = model.run_frame(recon_beats, source_beats, width // 8, height // 8, 0, damping)
+    if any(row["luma_sum"][pair] != 60 for row in result["rows"]):
+        raise SystemExit("far_taps: the luma sum at the chosen pair is not 60")
     return recon, source
 
 
