@@ -66,7 +66,8 @@ in mode ``func``. Placed runs use ideal clocks.
 
    * - ``route_3``
      - 6c18471
-     - detailed route, ECO, fill, GDS; whole sign-off ``signoff_5``
+     - detailed route, ECO, fill, GDS; whole sign-off ``signoff_5``,
+       and ``signoff_6`` (SIGNOFF PASS) on the same layout built again
      - +13.5 (+18.8 by sign-off)
      - 0
      - +1.5 at ``FF`` (+0.8 by sign-off)
@@ -75,4 +76,7 @@ in mode ``func``. Placed runs use ideal clocks.
      - 59.7% of 119,151 um2
 
 ``lanes.rst`` records how ``LANES`` was set. The ``signoff_*.txt`` files
-hold short excerpts of the sign-off reports of the routed layout.
+hold short excerpts of the sign-off reports of the routed layout, and
+``function_7.txt`` the function checks after the tests against surviving
+mutants. ``signoff.csv`` holds the figures of ``signoff_6``, which the
+sign-off run's record check compares.
