@@ -117,3 +117,8 @@ max = 26000
 figure = "select_cycles_beyond_per_superblock"
 value = "bench_select_cycles - 2200 * bench_superblocks"
 max = 16000
+
+# outline fixed at RTL freeze: 339.984 x 350.460 um, 56% utilisation with the SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 119151
