@@ -22,13 +22,14 @@ puts "views: $corner setup WNS [format %.1f [worst_slack -max]] ps, hold WNS [fo
 write_timing_model -library_name cdef_search_$corner $out/cdef_search_$corner.lib
 puts "views: wrote cdef_search_$corner.lib and cdef_search_$corner.spef"
 
-# Write the views that no corner changes once, from the slow corner
+# Write the views that no corner changes once, from the slow corner. The
+# abstract is cut down to the SoC's view by a script after this session.
 if {$corner eq $slow_corner} {
-  write_abstract_lef -bloat_occupied_layers $out/cdef_search.lef
+  write_abstract_lef -bloat_occupied_layers $out/cdef_search_abstract.lef
   write_verilog $out/cdef_search.v
   read_sdc -mode func $::env(FUNC_SDC)
   write_sdc -mode func $out/cdef_search_func.sdc
   read_sdc -mode shift $::env(SHIFT_SDC)
   write_sdc -mode shift $out/cdef_search_shift.sdc
-  puts "views: wrote cdef_search.lef, cdef_search.v and the SDC of both modes"
+  puts "views: wrote cdef_search_abstract.lef, cdef_search.v and the SDC of both modes"
 }
