@@ -22,19 +22,28 @@ SCAN_NETLIST ?= build/flow/finish/6_final_logic.v
 SCAN_STITCH_LOG ?= build/flow/place/place.log
 RESET_X_LIST ?= rtl/files.f
 RESET_X_SEED ?= 1
+VIEWS_DIR ?= build/flow/views
+VIEWS_TOLERANCE_PS ?= 10
 
 INPUT_CHECK = @test -f $(1) || { echo "$@: FAIL input $(1) is missing"; exit 1; }
 EXPECT_FAIL = echo "$@: the check passed the bad input"; exit 1
 TRUNK_RUN = $(OPENROAD) -exit -no_init -no_splash -threads 1 checks/trunk_report.tcl
 SCAN_RUN = $(PYTHON) checks/scan_shift.py --macros $(MEMORY_MODELS) \
   --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --jobs $(CHECK_THREADS) --verilator $(VERILATOR)
+VIEWS_FILES = $(foreach file,cdef_search.lef cdef_search.v cdef_search_SS_aged.lib cdef_search_TT.lib \
+  cdef_search_FF.lib cdef_search_func.sdc cdef_search_shift.sdc port_timing_SS_aged.txt,$(VIEWS_DIR)/$(file))
+VIEWS_RUN = $(PYTHON) checks/view_agreement.py --lef $(VIEWS_DIR)/cdef_search.lef --netlist $(VIEWS_DIR)/cdef_search.v \
+  --lib SS_aged=$(1) TT=$(VIEWS_DIR)/cdef_search_TT.lib FF=$(VIEWS_DIR)/cdef_search_FF.lib \
+  --sdc func=$(VIEWS_DIR)/cdef_search_func.sdc shift=$(VIEWS_DIR)/cdef_search_shift.sdc \
+  --timing $(VIEWS_DIR)/port_timing_SS_aged.txt --timing-lib SS_aged --timing-sdc $(VIEWS_DIR)/cdef_search_func.sdc \
+  --tolerance $(VIEWS_TOLERANCE_PS)
 RESET_X_RUN = $(POPPY) sim tb/models/asap7_cells.sv $(MEMORY_MODELS) checks/reset_x.sv --top reset_x_tb \
   --seed $(RESET_X_SEED) --threads 1 --build-threads 1
 
 .PHONY: checks check-vt check-vt-fault check-utilisation check-utilisation-fault check-trunks check-trunks-fault \
-  check-scan check-scan-fault check-reset-x check-reset-x-fault
+  check-scan check-scan-fault check-reset-x check-reset-x-fault check-views check-views-fault
 
-checks: check-vt check-utilisation check-trunks check-scan check-reset-x
+checks: check-vt check-utilisation check-trunks check-scan check-reset-x check-views
 
 # SLVT share of the standard cells
 check-vt:
@@ -140,3 +149,22 @@ check-reset-x-fault:
 	grep -m2 "reset_x_tb: at" $(CHECKS_BUILD)/reset_x/fault.log
 	grep "samples\|FAIL" $(CHECKS_BUILD)/reset_x/fault.log
 	echo "$@: the check failed on the missing reset, as it must"
+
+# Ports of every view, and the slow model's port timing against the layout's
+check-views:
+	@for file in $(VIEWS_FILES); do test -f $$file || { echo "$@: FAIL input $$file is missing"; exit 1; }; done
+	$(TIME_CHECK) $(call VIEWS_RUN,$(VIEWS_DIR)/cdef_search_SS_aged.lib)
+
+# Show that it fails on a slow model with preset_ready dropped and the setup
+# of recon_valid moved by 50 ps
+check-views-fault:
+	@for file in $(VIEWS_FILES); do test -f $$file || { echo "$@: FAIL input $$file is missing"; exit 1; }; done
+	mkdir -p $(CHECKS_BUILD)/views
+	$(PYTHON) checks/break_liberty.py $(VIEWS_DIR)/cdef_search_SS_aged.lib $(CHECKS_BUILD)/views/bad_SS_aged.lib \
+	  --drop preset_ready --shift recon_valid --by 50
+	if $(TIME_CHECK) $(call VIEWS_RUN,$(CHECKS_BUILD)/views/bad_SS_aged.lib) >$(CHECKS_BUILD)/views/fault.log 2>&1; then \
+	  cat $(CHECKS_BUILD)/views/fault.log; $(EXPECT_FAIL); fi
+	cat $(CHECKS_BUILD)/views/fault.log
+	grep -q "FAIL Liberty SS_aged lacks 1 ports: preset_ready" $(CHECKS_BUILD)/views/fault.log
+	grep -q "FAIL recon_valid setup_rising rise: .* off by +50" $(CHECKS_BUILD)/views/fault.log
+	echo "$@: the check failed on the bad slow model, as it must"

@@ -209,7 +209,8 @@ $(FLOW_BUILD)/gds/cdef_search.gds: $(FLOW_BUILD)/gds/inputs.sha
 # Hand-off views, each timing corner in a session of its own
 VIEW_CORNERS := SS_aged TT FF
 
-views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/views/cdef_search_$(corner).lib) $(FLOW_BUILD)/views/cdef_search.lef
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/views/cdef_search_$(corner).lib) $(FLOW_BUILD)/views/cdef_search.lef \
+  $(FLOW_BUILD)/views/port_timing_SS_aged.txt
 
 $(FLOW_BUILD)/views/inputs.sha: $(FLOW_BUILD)/finish/6_final.odb FORCE
 	@$(STAMP) $@ -s "$$($(LAYPNR) -version 2>&1 | head -1)" \
@@ -221,7 +222,9 @@ $(FLOW_BUILD)/views/func_undriven.sdc: $(FLOW_BUILD)/views/inputs.sha
 	mkdir -p $(@D)
 	grep -v "^set_driving_cell" $(FUNC_SDC) >$@
 
-$(FLOW_BUILD)/views/cdef_search.lef: $(FLOW_BUILD)/views/cdef_search_SS_aged.lib
+# The SoC's abstract: supply pins on M9 only, the block closed on M1 to M8
+$(FLOW_BUILD)/views/cdef_search.lef: $(FLOW_BUILD)/views/cdef_search_SS_aged.lib flow/abstract_lef.py
+	$(PYTHON) flow/abstract_lef.py $(@D)/cdef_search_abstract.lef $@
 
 $(FLOW_BUILD)/views/cdef_search_%.lib: $(FLOW_BUILD)/views/func_undriven.sdc
 	STAGE_OUT=$(@D) FINAL_DB=$(FLOW_BUILD)/finish/6_final.odb VIEW_CORNER=$* VIEW_SDC=$< \
@@ -230,6 +233,17 @@ $(FLOW_BUILD)/views/cdef_search_%.lib: $(FLOW_BUILD)/views/func_undriven.sdc
 	  || (tail -30 $(@D)/views_$*.log; exit 1)
 	$(LOG_CHECK) $(@D)/views_$*.log
 	grep "^views\|^stage" $(@D)/views_$*.log
+
+# Port timing of the final layout at the slow corner, from the SDC and SPEF
+# of the slow model, for the view check
+$(FLOW_BUILD)/views/port_timing_SS_aged.txt: $(FLOW_BUILD)/views/cdef_search_SS_aged.lib flow/port_timing.tcl
+	STAGE_OUT=$(@D) FINAL_DB=$(FLOW_BUILD)/finish/6_final.odb VIEW_CORNER=SS_aged \
+	  VIEW_SDC=$(FLOW_BUILD)/views/func_undriven.sdc VIEW_SPEF=$(@D)/cdef_search_SS_aged.spef REPORT_OUT=$@ \
+	  /usr/bin/time -f "stage port timing: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/port_timing.tcl >$(@D)/port_timing.log 2>&1 \
+	  || (rm -f $@; tail -30 $(@D)/port_timing.log; exit 1)
+	$(LOG_CHECK) $(@D)/port_timing.log
+	grep "^port_timing\|^stage" $(@D)/port_timing.log
 
 # Clock lead of each SRAM over its launching registers on the final layout
 memory-clocks: $(FLOW_BUILD)/finish/6_final.odb
@@ -244,7 +258,7 @@ memory-clocks: $(FLOW_BUILD)/finish/6_final.odb
 # alone: SIGNOFF_JOBS bounds its memory.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_OUT := build/signoff/cdef_search
-OWN_CHECKS := check-vt check-utilisation check-trunks check-scan check-reset-x
+OWN_CHECKS := check-vt check-utilisation check-trunks check-scan check-reset-x check-views
 
 # The sign-off command has a line of its own, so that make -n only prints it.
 signoff: gds views
