@@ -2,189 +2,430 @@ Integration notes
 =================
 
 ``cdef_search`` is the CDEF strength search engine of the AV1 encoder, a
-flat ASAP7 block that the SoC places twice, once for each encoder core.
-The two instances are identical and are built from the same views. Each
-runs on its core's clock at 1.0395 GHz and takes its configuration from
-the SoC's register ring at 100 MHz. The interface document
-(doc/interface.rst) specifies what is seen at the ports and registers,
-and the specification (doc/specification.rst) gives the design and its
-physical plan. These notes give what you need to place and connect the
-block.
+flat ASAP7 block of 339.984 x 350.460 um that the SoC places twice, once
+for each encoder core. The two instances are identical and use the same
+views. Each runs on its core's clock at 1.0395 GHz (0.962 ns) and takes
+its configuration from the SoC's register ring at 100 MHz. The interface
+document gives what is seen at the ports and registers, and the
+specification gives the design and its physical plan. These notes give
+what you need to place, connect, time and test the two instances.
 
-Ports and budgets
------------------
+The figures below come from the layout ``route_3`` (the ``route_3``
+build) and from its sign-off run ``signoff_6``. They will be updated from
+the final layout. Figures that rest on the SRAM abstracts are estimates,
+as the last section explains.
 
-Budgets are external delays at the pin, counted from the mean arrival of
-the clock at the block's own registers. Every port has a register next
-to its pin, and the block's clock insertion delay is in its Liberty
-model, so you balance ``clk`` to the block from that model. Every input
-is modelled as driven by ``BUFx4_ASAP7_75t_R`` and every output as
-loaded with 10 fF.
+Hand-off views
+--------------
+
+``make views`` writes every view from the final layout into
+``build/flow/views``, and ``make check-views`` checks that they agree
+(see the design checks document).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 8 40 36
+   :widths: 18 30 52
 
-   * - Interface
-     - Edge
-     - Ports
-     - Budget in ``func``
-   * - Reconstruction
-     - West
-     - ``recon_valid``, ``recon_first``, ``recon_data[127:0]`` in,
-       ``recon_ready`` out
-     - Input 430 ps, output 400 ps
-   * - Source
-     - West
-     - ``source_valid``, ``source_first``, ``source_data[127:0]`` in,
-       ``source_ready`` out
-     - Input 480 ps, output 400 ps
-   * - Presets
-     - East
-     - ``preset_valid``, ``preset_first``, ``preset_last``,
-       ``preset_data[63:0]`` out, ``preset_ready`` in
-     - Output 400 ps, input 480 ps
-   * - Register ring
-     - South
-     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
-       ``ring_in_data[7:0]`` in, ``ring_out_valid``,
-       ``ring_out_data[7:0]`` out
-     - 4.5 ns in and out, on ``ring_clk``
-   * - Clock and reset
-     - South
-     - ``clk``, ``rst_n`` in
-     - ``rst_n`` is asserted asynchronously
-   * - Test
-     - South
-     - ``scan_en``, ``scan_mode``, ``scan_in[16:0]`` in,
-       ``scan_out[16:0]`` out
-     - 45% of the period
-   * - Supply
-     - M9
-     - ``VDD``, ``VSS``
-     - Static IR drop within 2.5% on each rail
+   * - View
+     - File
+     - Content
+   * - LEF abstract
+     - ``cdef_search.lef``
+     - Outline, signal pins on M4 (west and east edges) and M5 (south
+       edge), the supply pins ``VDD`` and ``VSS`` as their M9 straps only,
+       and obstructions over the whole block on M1 to M8
+   * - GDS
+     - ``build/flow/gds/cdef_search.gds``
+     - The routed layout. The SRAMs stand in it as empty cells, to be
+       merged as described under SRAM layouts
+   * - Liberty
+     - ``cdef_search_SS_aged.lib``, ``cdef_search_TT.lib``,
+       ``cdef_search_FF.lib``
+     - Timing model at each corner, with the insertion delay of both
+       clocks. ``SS_aged`` is the kit's SS library aged by the project
+   * - Netlist
+     - ``cdef_search.v``
+     - The routed netlist with its scan chains
+   * - SPEF
+     - ``cdef_search_SS_aged.spef``, ``cdef_search_TT.spef``,
+       ``cdef_search_FF.spef``
+     - Extracted parasitics at each corner
+   * - SDC
+     - ``cdef_search_func.sdc``, ``cdef_search_shift.sdc``
+     - The block's constraints in ``func`` and ``shift``, standalone
 
-In the scan shift mode (``shift``) both clocks run at 100 MHz and every
-port has 4.5 ns in and out. In functional operation ``scan_en``,
-``scan_mode`` and ``scan_in`` must be held low. Clock transition at
-``clk`` and ``ring_clk`` must stay within 50 ps, and data transition
-within 90 ps, at every corner.
+The SDC views hold only numbers and object names, and source nothing. The
+port delays in them are referred to the clock pin of one register
+(``-reference_pin``), the one whose arrival lies closest to the mean
+arrival at the registers. They are meant for timing the block itself with
+its netlist and SPEF. At the SoC you time the block through its Liberty
+model, whose port arcs already include these budgets.
 
 Placement and supply
 --------------------
 
-The block's supply pins are its M9 straps, VDD and VSS. The SoC feeds
-them from bumps on a 50 um pitch for each rail, each bump applied as
-feed points on the M9 straps under a 16 um pad, and the block's IR drop
-analysis assumes exactly that pattern. The M9 strap pitch divides the
-50 um bump pitch. You must place both instances at offsets from the bump
-grid that are a multiple of the M9 strap pitch, so that both see the
-same bump pattern. An instance placed off that multiple has bumps that
-miss its VDD straps, and its drop then exceeds the limit. Place both in
-the same orientation, because a mirrored instance keeps the pattern only
-if its straps land on the same bump positions.
+The block's supply pins are its M9 straps. The 13 ``VDD`` and 14
+``VSS`` straps are 1.6 um wide and run the full height of the block. The
+``VDD`` straps are centred at x = 18.75 + 25k um and the ``VSS`` straps
+at x = 6.25 + 25k um, in the block's own coordinates.
 
-Integration must confirm the 50 um bump pitch. A different pitch needs a
-new grid and a new IR analysis of the block.
+The block's IR drop was analysed with the SoC's bumps on a 50 um pitch
+for each rail, each bump fed at five points on the strap under a 16 um
+pad. In the block's coordinates the ``VDD`` bumps stand at
+(18.75 + 50i, 25 + 50j) um and the ``VSS`` bumps at
+(6.25 + 50i, 50 + 50j) um, so every bump lands on a strap of its own rail
+(design review finding DR-17). You must place each instance so that the
+SoC's bumps fall on exactly these positions. With a ``VDD`` bump of the
+SoC at (Xv, Yv), and its ``VSS`` bumps offset by (-12.5, +25) um, the
+allowed orientations and origins are:
 
-The limit of 2.5% on each rail covers the path from the bump to the
-cells. Any drop in SoC metal between a bump and the block's M9 straps
-adds to it and must be budgeted by integration. The analysis takes every
-macro at its full-access power (5 mW for each of the sixteen 256x256,
-3 mW for each of the four 256x128 and 1.5 mW for each of the two 256x32
-macros), which is an assumption, so the block's drop figure is an
-estimate.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
 
-Signals in the block use M1 to M7, and its clock trunks M6 and M7. M8
-and M9 carry only the supply.
+   * - Orientation
+     - Origin x
+     - Origin y
+     - Pins
+   * - ``N`` (R0)
+     - Xv - 18.75 + 50m um
+     - Yv - 25 + 50n um
+     - As in the LEF
+   * - ``FS`` (MX)
+     - Xv - 18.75 + 50m um
+     - Yv - 325.46 + 50n um
+     - South edge pins move to the north edge
 
-Register ring
--------------
+m and n are any integers. The other orientations are not allowed. ``FN``
+and ``S`` put the ``VSS`` bumps on other straps than those analysed, and
+the rotations turn the straps across the bump columns. An instance moved
+by 25 um in x still finds a strap under every bump, but only six bump
+columns instead of seven, which has not been analysed. The origin must
+also lie on the SoC's own placement grid for macros, so choose the bump
+grid with both in view. The bump pitch of 50 um must be confirmed by the
+SoC. Any other pitch needs a new grid and a new analysis of the block.
 
-The ring is a daisy chain on ``ring_clk``. Connect ``ring_out_valid``
-and ``ring_out_data`` of one node to ``ring_in_valid`` and
-``ring_in_data`` of the next. Each instance passes every byte on one
-``ring_clk`` cycle after it takes it, and serves a packet whose hop
-count has reached zero, so the master addresses an instance by its
-position in the chain. The ring has no back-pressure.
+Static IR drop may reach 2.5% on each rail, counted from the bump to the
+cells. The drops of the SoC's metal between a bump and the block's M9
+straps and of the block itself add, so the SoC has what the block leaves.
 
-Idle cycles frame the packets. The master sends the three bytes of a
-packet on consecutive ``ring_clk`` cycles and leaves at least one idle
-cycle (``ring_in_valid`` low) before the next packet. Every node starts
-counting bytes afresh after an idle cycle, so a packet that lost a byte
-on its way is passed on but never served, and the nodes are in step
-again at the next packet.
+.. list-table::
+   :header-rows: 1
 
-After ``ring_rst_n`` rises, the master must stay quiet for three
-``ring_clk`` cycles. A byte presented at any of the first three rising
-edges after the release is neither taken nor passed on, and the byte at
-the fourth edge is taken. After the release a node also waits for an idle
-cycle at its input before it takes or passes on a byte, so the tail of a
-packet that was under way during the reset is dropped. The count holds when ``ring_rst_n`` is
-released in step with ``ring_clk``, meeting the recovery time of the
-first edge. If your reset is released without regard to ``ring_clk``,
-keep the master quiet for one cycle more. With a common ``ring_rst_n``
-the quiet time applies to the whole chain, and a node in reset passes no
-bytes to the nodes behind it.
+   * - Rail
+     - Limit
+     - Block, ``signoff_6`` (estimate)
+     - Left for the SoC's grid
+   * - ``VDD``
+     - 2.5% (17.5 mV)
+     - 1.57% (11.0 mV)
+     - 0.93% (6.5 mV)
+   * - ``VSS``
+     - 2.5% (17.5 mV)
+     - 1.98% (13.9 mV)
+     - 0.52% (3.6 mV)
 
-Reset sequencing
-----------------
+Signals inside the block use M1 to M7 and its clock trunks M6 and M7. M8
+and M9 carry only its supply grid. The LEF obstructs M1 to M8 over the
+whole block, so the SoC routes no signal across it below M9.
 
-The two resets are independent, and either can be asserted alone. Each
-passes the block's own synchroniser in both directions, so the logic and
-the port handshakes see it only at clock edges. The assertion acts at the
-second rising edge after the reset falls, for both resets. The release
-acts at the fourth ``clk`` edge after ``rst_n`` rises and at the third
-``ring_clk`` edge after ``ring_rst_n`` rises. The logic behind them resets synchronously, so
-each clock must run while its reset is asserted and during the release.
-``scan_mode`` holds both synchronised resets inactive.
+Clocks
+------
+
+The block has two clocks, asynchronous to each other. Each enters at its
+south-edge pin and drives its own tree inside the block. You balance
+``clk`` and ``ring_clk`` to each instance from the insertion delay in its
+Liberty model. The table gives the earliest and latest arrival at the
+block's registers for a rising clock with a transition of 0 ps at the
+pin, from the Liberty views of the ``route_3`` build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` min (ps)
+     - ``clk`` max (ps)
+     - ``ring_clk`` min (ps)
+     - ``ring_clk`` max (ps)
+   * - ``SS_aged``
+     - 357.2
+     - 479.6
+     - 98.8
+     - 107.7
+   * - ``TT``
+     - 255.3
+     - 337.0
+     - 69.1
+     - 77.2
+   * - ``FF``
+     - 211.2
+     - 275.1
+     - 56.1
+     - 64.0
+
+At ``SS_aged`` both delays grow by about 20 ps at a pin transition of
+90 ps. Keep the transition at both
+clock pins within 50 ps at every corner. Both clocks must run while
+their resets are asserted, because the logic behind the synchronisers
+resets synchronously.
+
+Ports and budgets
+-----------------
+
+Each budget is the external delay allowed outside the block, counted
+from the mean arrival of the clock at the block's own registers. Every
+input is taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as
+loaded with 10 fF. Every port has a register next to its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 8 8 33 18 18
+
+   * - Interface
+     - Edge
+     - Layer
+     - Ports
+     - ``func``
+     - ``shift``
+   * - Reconstruction
+     - West
+     - M4
+     - ``recon_valid``, ``recon_first``, ``recon_data[127:0]`` in,
+       ``recon_ready`` out
+     - In 430 ps, out 400 ps, on ``clk``
+     - 4.5 ns
+   * - Source
+     - West
+     - M4
+     - ``source_valid``, ``source_first``, ``source_data[127:0]`` in,
+       ``source_ready`` out
+     - In 480 ps, out 400 ps, on ``clk``
+     - 4.5 ns
+   * - Presets
+     - East
+     - M4
+     - ``preset_valid``, ``preset_first``, ``preset_last``,
+       ``preset_data[63:0]`` out, ``preset_ready`` in
+     - Out 400 ps, in 480 ps, on ``clk``
+     - 4.5 ns
+   * - Register ring
+     - South
+     - M5
+     - ``ring_in_valid``, ``ring_in_data[7:0]`` in, ``ring_out_valid``,
+       ``ring_out_data[7:0]`` out
+     - 4.5 ns in and out, on ``ring_clk``
+     - 4.5 ns
+   * - Clocks
+     - South
+     - M5
+     - ``clk``, ``ring_clk`` in
+     - 0.962 ns and 10 ns
+     - 10 ns each
+   * - Resets
+     - South
+     - M5
+     - ``rst_n``, ``ring_rst_n`` in
+     - Asynchronous. Pin to synchronisers within 962 ps (``rst_n``) and
+       4.5 ns (``ring_rst_n``)
+     - 4.5 ns
+   * - Test
+     - South
+     - M5
+     - ``scan_en``, ``scan_mode``, ``scan_in[16:0]`` in,
+       ``scan_out[16:0]`` out
+     - 433 ps (45% of ``clk``), chain 16 on ``ring_clk`` 4.5 ns
+     - 4.5 ns
+   * - Supply
+     - Top
+     - M9
+     - ``VDD``, ``VSS``
+     - 2.5% static IR drop on each rail
+     -
+
+The minimum external delay of every budget is 0 ps. Data transition at
+every input must stay within 90 ps at every corner. In functional
+operation ``scan_en``, ``scan_mode`` and ``scan_in`` must be held low.
+
+The Liberty models include the block's 5% on-chip variation in their
+setup and hold arcs, but not in their clock-to-output arcs. Apply the
+same cell-delay derate to the instances at the SoC (1.05 late, 0.95
+early), or the outputs are 5% optimistic, but no check derate, because
+the setup and hold arcs already include it. The models leave out the setup of ``rst_n`` and ``ring_rst_n`` against their
+own bounds, which the block's SDC gives as a ``set_max_delay`` on each.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and independent of
+each other. Each passes a synchroniser of the block into its own clock
+domain, followed by two retiming flops, so the logic and the port
+handshakes see the reset only at rising edges of their clock.
+``scan_mode`` holds every synchronised reset inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 20 20
+
+   * - Reset
+     - Synchronisers
+     - Assertion acts at
+     - Release acts at
+     - Ready after release
+   * - ``rst_n``
+     - ``u_core_reset``, ``u_west_reset``, ``u_east_reset``, two stages
+       and two retiming flops each, on ``clk``
+     - Second ``clk`` edge after the fall
+     - Fourth ``clk`` edge after the rise
+     - Input readies within 40 ns (70 ns if a copy handshake was under
+       way at the reset), once the ring holds a committed set with enable
+       set
+   * - ``ring_rst_n``
+     - ``u_ring_reset``, one stage and two retiming flops, on
+       ``ring_clk``
+     - Second ``ring_clk`` edge after the fall
+     - Third ``ring_clk`` edge after the rise
+     - The ring takes the byte at the fourth edge, after an idle cycle
+
+A transfer at either of the two edges up to the assertion still takes
+place. At power-up the handshake outputs are undefined until the second
+edge of their clock with the reset asserted, so keep the neighbouring
+valids and readies low until then.
 
 At power-up you can use this order:
 
-#. Assert both resets with both clocks running, and hold your valids and
-   readies on the engine's ports low for the first two edges of each
-   clock, while the engine's handshake outputs are not yet defined.
-#. Release ``ring_rst_n`` and keep the ring quiet as above.
+#. Assert both resets with both clocks running.
+#. Release ``ring_rst_n`` and keep the ring quiet for three ``ring_clk``
+   cycles.
 #. Write the frame size, lambda, damping and CONTROL with enable set,
    then write COMMIT.
 #. Release ``rst_n``. It can also be released earlier, since the core
    keeps both input readies low until it holds a committed set with
    enable set.
 
-A core reset alone abandons the current frame. Its preset list is cut
-off without ``preset_last``, and the next list starts with
-``preset_first``, so the receiver must drop an unfinished list when
-``preset_first`` arrives. The producers must restart with a first-flagged
-beat, because the engine discards beats until both ports present one, and
-takes the two first beats together. A
-ring reset alone returns the ring's registers to their defaults and
-clears the commit, while the core keeps its last copy and goes on with
-its frame. The master must commit again before the core takes a new
-configuration.
+A core reset alone abandons the current frame. Its preset list is cut off
+without ``preset_last``, and the next list starts with ``preset_first``,
+so the receiver must drop an unfinished list when ``preset_first``
+arrives. The producers must restart with a first-flagged beat, because
+the engine discards beats until both ports present one. A ring reset
+alone returns the ring's registers to their defaults and clears the
+commit, while the core goes on with its last copy. The master must commit
+again before the core takes a new configuration.
 
-Hand-off views
---------------
+If ``ring_rst_n`` is released without regard to ``ring_clk``, keep the
+master quiet for one cycle more, because the release may then miss the
+recovery time of the first edge.
+
+Register ring
+-------------
+
+The ring is a daisy chain on ``ring_clk`` with no back-pressure. Chain the
+two instances between the ring master's output and its input:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Content
-   * - GDS
-     - The routed layout of the block
-   * - LEF
-     - Abstract of the block with its pins, obstructions and M9 supply
-       straps
-   * - Liberty
-     - Timing model at each corner, ``SS_aged`` (the kit's SS library
-       aged by the project), ``TT`` and ``FF``
-   * - Netlist
-     - The routed netlist with its scan chains
-   * - SPEF
-     - Extracted parasitics at each corner
-   * - SDC
-     - Constraints of ``func`` and ``shift``
+   * - From
+     - To
+   * - Master ``ring_out_valid``, ``ring_out_data[7:0]``
+     - Instance 0 ``ring_in_valid``, ``ring_in_data[7:0]``
+   * - Instance 0 ``ring_out_valid``, ``ring_out_data[7:0]``
+     - Instance 1 ``ring_in_valid``, ``ring_in_data[7:0]``
+   * - Instance 1 ``ring_out_valid``, ``ring_out_data[7:0]``
+     - Master's ring input, or the next node
 
-The SRAM macros have typical abstracts only. Every figure that rests on
-them is an estimate: the timing of every path through a macro in the
-Liberty models, the macro area and the drop of the power grid.
+Each instance passes a byte on one ``ring_clk`` cycle after it takes it,
+and serves a packet whose hop count has reached zero. A packet for
+instance 0 therefore carries hop count 0 and one for instance 1 hop count
+1, counted from the master or from the nodes ahead of instance 0. The
+master sends the three bytes of a packet on consecutive cycles and
+leaves at least one idle cycle before the next, and it reads each answer
+after the packet has passed both instances. With a common ``ring_rst_n``
+the quiet time after a reset applies to the whole chain, and a node in
+reset passes no bytes to the nodes behind it.
+
+Time the wires between the instances from the Liberty models. At
+``SS_aged`` the ring outputs switch about 0.34 ns after the ``ring_clk``
+edge at the pin (``route_3`` build), far inside the 10 ns period.
+
+Scan
+----
+
+Each instance has 17 scan chains. Every flop is a scan flop except those
+of the synchronisers. Shift with ``scan_mode`` and ``scan_en`` high and
+both clocks at 100 MHz, and capture with ``scan_en`` low and
+``scan_mode`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops per chain (``route_3``)
+   * - 0 to 15
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - 1,301 (chains 0, 4 and 14) or 1,302
+   * - 16
+     - ``scan_in[16]``, ``scan_out[16]``
+     - ``ring_clk``
+     - 212
+
+Connect each instance's 17 chains to the SoC's test controller on their
+own, or join chains of the same clock across the two instances. Do not
+join a ``clk`` chain with a ``ring_clk`` chain, since the block has no
+lockup latch between its domains. The scan flops have only an inverting
+output, so a chain with an odd number of flops and inverters delivers its
+pattern inverted. Take the chains and their polarity from the netlist
+view. ``scan_en`` is also the test enable of the block's clock gates, and
+the block buffers it internally.
+
+Power
+-----
+
+One instance draws 194.9 mW at ``TT`` on the sign-off workload in
+``signoff_6`` (an estimate), so the two draw about 390 mW. The figure includes every
+SRAM at its assumed full-access power (5 mW for each of the sixteen
+256x256, 3 mW for each of the four 256x128 and 1.5 mW for each of the two
+256x32 macros). The activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+SRAM layouts
+------------
+
+The SRAMs have abstracts only, so the GDS holds each of them as an empty
+cell with the macro's name. Before tape-out you merge the SRAMs' own
+layouts into these cells, in both instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Size
+     - Instances in each block
+   * - ``fakeram7_256x256``
+     - 256 words of 256 bits
+     - 16
+   * - ``fakeram_256x128``
+     - 256 words of 128 bits
+     - 4
+   * - ``fakeram7_256x32``
+     - 256 words of 32 bits
+     - 2
+
+Estimates
+---------
+
+The SRAM abstracts give each macro's pins, blockages and typical timing,
+but no layout, no timing at the slow and fast corners and no power. Every
+figure that rests on them is an estimate:
+
+- the timing of every path through an SRAM, in the Liberty models at
+  every corner, and the SRAMs' share of the clock insertion delay,
+- the IR drop of both rails, which rests on the assumed SRAM powers and
+  on their LEF supply pins,
+- the power of an instance,
+- the macro area.
+
+The DRC and LVS of ``signoff_6`` took the SRAMs as black boxes with their
+LEF pins, so the merged GDS must be checked again at the SoC.
