@@ -61,6 +61,17 @@ arrival at the registers. They are meant for timing the block itself with
 its netlist and SPEF. At the SoC you time the block through its Liberty
 model, whose port arcs already include these budgets.
 
+The view check compares the ``SS_aged`` model with the final layout's
+own timing in ``func``, on the same SPEF and the same SDC, at a pin
+transition of 0 ps and the 10 fF load. It allows 10 ps between the two.
+Setup and hold at the inputs agree within 0.1 ps. The clock-to-output
+arcs leave out the 5% derate (see Ports and budgets), so the check
+divides the layout's arrival by the derate first. What remains is up to
+4.4 ps on the ``route_3`` views and was not traced further. The model's
+loads of 5.76 and 46.08 fF on either side of the 10 fF load are the
+likely source. The tolerance of 10 ps is about twice that, and a fifth of
+the 50 ps by which the check's fault target moves an arc.
+
 Placement and supply
 --------------------
 
