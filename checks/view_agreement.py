@@ -484,6 +484,16 @@ def main():
             if widths != bus_widths(reference):
                 fail(f"{label} bus widths {widths} differ from the LEF's")
 
+        # Insertion delay of each clock in every model
+        clocks = sdc_clocks(sdcs.get("func", next(iter(sdcs.values()))))[0]
+        for corner, arcs in models.items():
+            lacking = [f"{clock} {kind}" for clock in sorted(clocks) for kind in
+                       ("min_clock_tree_path", "max_clock_tree_path") if (clock, kind, False, "cell_rise") not in arcs]
+            if lacking:
+                fail(f"Liberty {corner} has no insertion delay for {', '.join(lacking)}")
+            else:
+                note(f"Liberty {corner}: insertion delay of {' and '.join(sorted(clocks))}")
+
         # Slow model against the database
         if args.timing_lib not in models:
             raise Unparsed(f"no Liberty given for corner {args.timing_lib}")
