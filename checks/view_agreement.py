@@ -47,6 +47,7 @@ def lef_ports(path):
     obstructed = set()
     layer = None
     size = None
+    edges = {}
     for number, line in enumerate(read_text(path, "LEF").splitlines(), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -61,6 +62,11 @@ def lef_ports(path):
             layer = words[1]
             if pin and pin["use"] in ("POWER", "GROUND"):
                 supply_layers.setdefault(pin["name"], set()).add(layer)
+        elif words[0] == "RECT" and pin and pin["use"] not in ("POWER", "GROUND") and size:
+            x1, y1, x2, y2 = (float(value) for value in words[1:5])
+            edge = "west" if x1 <= 0 else "east" if x2 >= size[0] else "south" if y1 <= 0 else \
+                "north" if y2 >= size[1] else "inside"
+            edges.setdefault(pin["name"], set()).add((edge, layer))
         elif words[0] == "RECT" and obstruction and size:
             x1, y1, x2, y2 = (float(value) for value in words[1:5])
             if x1 <= 0 and y1 <= 0 and x2 >= size[0] and y2 >= size[1]:
@@ -77,6 +83,22 @@ def lef_ports(path):
             if pin["use"] not in ("POWER", "GROUND"):
                 ports[pin["name"]] = pin["direction"]
             pin = None
+
+    # Each pin on its edge: the frame ports west and east, the rest south
+    misplaced = []
+    for name, shapes in sorted(edges.items()):
+        expected = "west" if re.match(r"(recon|source)_", name) else "east" if name.startswith("preset_") else "south"
+        if {edge for edge, layer in shapes} != {expected}:
+            misplaced.append(f"{name} {'/'.join(sorted(edge for edge, layer in shapes))}")
+    if misplaced or set(edges) != set(ports):
+        fail(f"LEF pins off their edge or without a shape: {' '.join(misplaced[:8])}")
+    else:
+        layers = {}
+        for name, shapes in edges.items():
+            for edge, layer in shapes:
+                layers.setdefault(edge, set()).add(layer)
+        note("LEF: pins on their edges, " + ", ".join(f"{edge} on {' '.join(sorted(found))}"
+                                                       for edge, found in sorted(layers.items())))
 
     # Supply pins on M9 alone, and the signal layers closed over the block
     if sorted(supply_layers) != ["VDD", "VSS"] or any(layers != {"M9"} for layers in supply_layers.values()):
