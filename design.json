@@ -70,9 +70,9 @@
       "+test=back_to_back,commit_back_to_back",
       "+test=sizes",
       "+test=directions,first_pairing",
-      "+test=core_reset,preset_first",
+      "+test=core_reset,preset_first,reset_handshake",
       "+test=ring_reset,reset_edges,ring_reset_copy",
-      "+test=config,ring_framing",
+      "+test=config,ring_framing,ring_cut,ring_idle",
       "+test=preset_hold",
       "+test=stalls +seed=2 +case=noisy",
       "+test=stalls +seed=3 +case=edge",

@@ -168,6 +168,8 @@ module cdef_search_tb;
   logic [7:0]  ring_got [RING_SLOTS];
   bit          ring_hold_known = 1'b0;
   bit          ring_idle_seen = 1'b0;
+  bit          ring_zero_watch = 1'b0;
+  int          ring_watch_edges = 0;
   logic [7:0]  ring_hold_byte = 8'h00;
 
   // Register model of the ring
@@ -720,6 +722,24 @@ module cdef_search_tb;
     end
   end
 
+  // Hold ring_out low and zero after a ring reset until the next byte
+  initial forever begin
+    @(posedge ring_clk);
+    ring_watch_edges = ring_zero_watch ? ring_watch_edges + 1 : 0;
+    @(negedge ring_clk);
+    if (ring_zero_watch) begin
+      if (ring_out_valid) begin
+        if (!ring_rst_n) begin
+          fail("ring_out_valid high in a ring reset with the input idle");
+        end
+        ring_zero_watch = 1'b0;
+      end else if (ring_watch_edges > RESET_EDGES && ring_out_data !== 8'h00) begin
+        fail($sformatf("ring_out_data %h after ring edge %0d, not zero after the ring reset", ring_out_data,
+                       ring_edge));
+      end
+    end
+  end
+
   // Ring master
   task automatic ring_present(input logic [7:0] value, input logic [7:0] passed, input logic [7:0] mask,
                               output int edge_number);
@@ -1040,6 +1060,7 @@ module cdef_search_tb;
     inputs_blocked = 1'b0;
     outputs_blocked = 1'b0;
     ring_gap = 0;
+    ring_zero_watch = 1'b0;
     frames_done = 0;
     status_refused = 1'b0;
     status_committed = 1'b0;
@@ -1770,6 +1791,268 @@ module cdef_search_tb;
     wait_outputs(1, 0);
   endtask
 
+  // Time the readies after a core reset, from the release
+  // The core's own reset ends just after the fourth rising edge after the
+  // release and the cycle after it has no ready, so a ready seen before the
+  // fifth edge came too early.
+  task automatic check_ready_window(input real limit_ns);
+    int edges;
+    forever begin
+      @(negedge clk);
+      edges = cycle - release_cycle;
+      if (recon_ready || source_ready) begin
+        break;
+      end
+      if (preset_valid && edges < 5) begin
+        fail($sformatf("preset_valid high %0d rising edges after the core reset's release", edges));
+      end
+      if (edges > 5000) begin
+        fail("no input ready within 5000 cycles of the core reset's release");
+      end
+    end
+    $display("[%0d] readies rose %0d cycles (%.1f ns) after the core reset's release, limit %.1f ns", cycle, edges,
+             edges * period_ns, limit_ns);
+    if (edges < 5) begin
+      fail($sformatf("a ready rose %0d rising edges after the release, before the core's reset had ended", edges));
+    end
+    if (edges * period_ns > limit_ns) begin
+      fail($sformatf("readies rose %.1f ns after the release, beyond %.1f ns", edges * period_ns, limit_ns));
+    end
+  endtask
+
+  // Wait at falling edges until a condition holds, then assert the core reset
+  // The reset falls a tenth of a cycle after the falling edge, so a transfer
+  // seen there lands at the first rising edge after the assertion.
+  task automatic core_reset_on(input int kind, input string what);
+    int  waited;
+    bit  found;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      #(period_ns * 0.1);
+      waited++;
+      case (kind)
+        0: found = in_valid[0] && in_valid[1] && in_first[0] && in_first[1] && recon_ready && source_ready;
+        1: found = in_valid[0] && in_first[0] && in_valid[1] && in_first[1] && !recon_ready && !source_ready;
+        2: found = in_valid[0] && !recon_ready && stream_entry[0] == 4 && stream_beat[0] > 300;
+        default: found = preset_valid && preset_ready && sink_beat == 1;
+      endcase
+      if (waited > 40000) begin
+        fail({"no handshake to reset: ", what});
+      end
+    end while (!found);
+    rst_n = 1'b0;
+    $display("[%0d] rst_n asserted with %s (recon valid %0d ready %0d, source valid %0d ready %0d, preset valid %0d ready %0d)",
+             cycle, what, in_valid[0], recon_ready, in_valid[1], source_ready, preset_valid, preset_ready);
+  endtask
+
+  // Core reset with a handshake in flight on each port in turn
+  task automatic test_reset_handshake();
+    logic [7:0] value;
+    add_output(0);
+    add_output(1);
+    add_output(1);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(1, 1, 1'b1, 0, 0);
+    add_entry(1, 2, 1'b0, 0, 0);
+    add_entry(1, 2, 1'b1, 0, 0);
+    add_entry(1, 2, 1'b1, 0, 0);
+    inputs_blocked = 1'b1;
+    start_resets(20);
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+
+    // Reset as both first beats are taken, while the core may still be asking for a copy
+    core_reset_on(0, "both first beats taken at the next edge");
+    core_release_at(12, 0.3);
+    check_ready_window(70.0);
+    if (stream_taken[0] == 0 || stream_taken[1] == 0) begin
+      fail("the first beats at the edge after the assertion were not taken");
+    end
+
+    // Frame 1 is the same frame again, and FRAMES holds no count of the cut one
+    wait (stream_entry[0] == 1 && stream_beat[0] >= 60);
+    ring_read(ADDR_FRAMES, 8'h00, 8'hFF, value);
+    $display("[%0d] FRAMES reads 0 in the frame after the cut one", cycle);
+
+    // Commit another set, so that the copy after frame 1 takes two handshakes
+    program_set(1, 1'b1);
+    wait_outputs(1, 0);
+    frames_done = 1;
+    wait_cycles(20);
+    inputs_blocked = 1'b1;
+    core_reset_on(1, "both first beats waiting during the copy");
+    core_release_at(12, 0.3);
+    inputs_blocked = 1'b0;
+    check_ready_window(70.0);
+
+    // Frame 2 runs on the new set
+    wait_outputs(2, 0);
+    settle_ring();
+    ring_read(ADDR_FRAMES, 8'h00, 8'h00, value);
+    if (value != 8'd1 && value != 8'd2) begin
+      fail($sformatf("FRAMES reads %0d after two completed frames and a cut one, expected 1 or 2", value));
+    end
+    $display("[%0d] FRAMES reads %0d after two completed frames", cycle, value);
+
+    // Reset as frame 3's preset beat 1 is taken
+    entry_go[3] = 1'b1;
+    core_reset_on(3, "preset beat 1 taken at the next edge");
+    if (sink_beat != 1 || sink_index != 2) begin
+      fail("not in frame 3's preset list");
+    end
+    wait_cycles(2);
+    if (sink_beat < 2) begin
+      fail("preset beat 1 at the edge after the assertion was not taken");
+    end
+    core_release_at(12, 0.3);
+    check_ready_window(COPY_READY_NS);
+
+    // Reset with a beat waiting in the middle of frame 4
+    core_reset_on(2, "a recon beat valid and not taken");
+    core_release_at(12, 0.3);
+    check_ready_window(COPY_READY_NS);
+    wait_outputs(3, 0);
+  endtask
+
+  // Cut packets addressed to the engine
+  // Byte 0 leaves before the node can know that the packet will be cut, so
+  // it carries the done bit as usual. Nothing may be served.
+  task automatic ring_cut_packet(input logic [6:0] address, input int bytes);
+    int edge_number;
+    ring_byte(8'h00, 8'h80, 8'hFF, edge_number);
+    if (bytes > 1) begin
+      ring_byte({1'b1, address}, {1'b1, address}, 8'hFF, edge_number);
+    end
+    ring_idle(1);
+    $display("[%0d] write to 0x%h cut after %0d bytes", cycle, address, bytes);
+  endtask
+
+  task automatic test_ring_cut();
+    logic [7:0] value;
+    int         edge_number;
+    add_output(0);
+    add_output(0);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(0, 1, 1'b0, 0, 0);
+    inputs_blocked = 1'b1;
+    start_resets(20);
+
+    // Fill the shadow set, then cut commits short
+    ring_write(ADDR_WIDTH_LO, 8'(case_width8[0]));
+    ring_write(7'h01, 8'(case_width8[0] / 256));
+    ring_write(7'h02, 8'(case_height8[0]));
+    ring_write(7'h03, 8'(case_height8[0] / 256));
+    ring_write(ADDR_LAMBDA_LO, 8'(case_lambda[0]));
+    ring_write(ADDR_LAMBDA_HI, 8'(case_lambda[0] / 256));
+    ring_write(ADDR_DAMPING, 8'(case_damping[0]));
+    ring_write(ADDR_CONTROL, 8'h01);
+    ring_cut_packet(ADDR_COMMIT, 2);
+    ring_cut_packet(ADDR_COMMIT, 1);
+    check_status(-1);
+    wait_cycles(300);
+    $display("[%0d] no commit from the cut packets, and no beat taken in 300 cycles", cycle);
+
+    // Commit whole and run frame 0
+    ring_write(ADDR_COMMIT, 8'h00);
+    inputs_blocked = 1'b0;
+    wait_outputs(1, 0);
+    wait_copied();
+
+    // Change the shadow damping and cut a commit and a write to CONTROL
+    ring_write(ADDR_DAMPING, 8'(case_damping[0] ^ 1));
+    ring_cut_packet(ADDR_COMMIT, 2);
+    check_status(1);
+    ring_cut_packet(ADDR_CONTROL, 2);
+    ring_read(ADDR_CONTROL, 8'h01, 8'hFF, value);
+    $display("[%0d] STATUS and CONTROL unchanged by the cut packets", cycle);
+
+    // Cut a commit by a ring reset after byte 1, in the middle of frame 1
+    entry_go[1] = 1'b1;
+    wait (stream_entry[0] == 1 && stream_beat[0] >= 200);
+    ring_byte(8'h00, 8'h80, 8'hFF, edge_number);
+    ring_byte({1'b1, ADDR_COMMIT}, {1'b1, ADDR_COMMIT}, 8'hFF, edge_number);
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    #1.0;
+    ring_in_valid = 1'b0;
+    ring_reset_pulse(4);
+    ring_idle(RING_QUIET_EDGES + 3);
+    check_reset_registers();
+    ring_read(ADDR_STATUS, 8'h00, 8'hFB, value);
+
+    // Frame 1 runs on the kept copy, with the damping of frame 0
+    wait_outputs(2, 0);
+  endtask
+
+  // Ring reset with the input idle, then the first packet at the earliest edge
+  task automatic ring_reset_idle(input int cycles);
+    if (ring_in_valid) begin
+      fail("ring input not idle at the ring reset");
+    end
+    ring_zero_watch = 1'b1;
+    ring_reset_pulse(cycles);
+    ring_idle(2);
+    if (ring_edge != ring_release_edge + 2) begin
+      fail("the ring master missed the second edge after the release");
+    end
+  endtask
+
+  task automatic test_ring_idle();
+    logic [7:0] value;
+    add_output(0);
+    add_output(0);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(0, 1, 1'b0, 0, 0);
+    inputs_blocked = 1'b1;
+    start_resets(20);
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+
+    // Reset the ring in mid-frame, with a byte left on ring_out
+    wait (stream_entry[0] == 0 && stream_beat[0] >= 200);
+    ring_write(ADDR_LAMBDA_LO, 8'h5A);
+    ring_idle(2);
+    ring_reset_idle(4);
+    ring_write(ADDR_LAMBDA_LO, 8'h3C);
+    ring_read(ADDR_LAMBDA_LO, 8'h3C, 8'hFF, value);
+    $display("[%0d] idle through the ring reset: the packet from the fourth edge was served", cycle);
+    ring_write(ADDR_LAMBDA_LO, 8'h00);
+    check_reset_registers();
+
+    // The core finishes the frame on its copy
+    wait_outputs(1, 0);
+
+    // Reset the ring for three cycles while the core is idle, then commit again
+    ring_write(ADDR_LAMBDA_HI, 8'hA5);
+    ring_idle(2);
+    ring_reset_idle(3);
+    inputs_blocked = 1'b1;
+    program_set(0, 1'b1);
+    wait_copied();
+    inputs_blocked = 1'b0;
+    entry_go[1] = 1'b1;
+    wait_outputs(2, 0);
+    frames_done = 2;
+
+    // Reset the ring again while the core is idle between frames
+    // Its requests copy nothing until the next commit, so the figures must
+    // read zero as after any ring reset.
+    settle_ring();
+    ring_write(ADDR_LAMBDA_HI, 8'hC3);
+    ring_idle(2);
+    ring_reset_idle(4);
+    ring_read(ADDR_STATUS, 8'h00, 8'hFB, value);
+    $display("[%0d] idle through the ring reset with the core idle: the packet from the fourth edge was served",
+             cycle);
+    ring_read(ADDR_FRAMES, 8'h00, 8'h00, value);
+    if (value != 8'h00) begin
+      fail($sformatf("FRAMES reads %0d after a ring reset with no set committed since, expected 0", value));
+    end
+    check_reset_registers();
+  endtask
+
   // Watchdog
   initial begin
     void'($value$plusargs("watchdog=%d", watchdog_limit));
@@ -1806,6 +2089,9 @@ module cdef_search_tb;
       "preset_first":        test_cases = '{"one"};
       "ring_framing":        test_cases = '{"one"};
       "ring_reset_copy":     test_cases = '{"far_taps", "one"};
+      "reset_handshake":     test_cases = '{"one", "noisy"};
+      "ring_cut":            test_cases = '{"one"};
+      "ring_idle":           test_cases = '{"one"};
       default:               return 1'b0;
     endcase
     return 1'b1;
@@ -1998,6 +2284,30 @@ module cdef_search_tb;
         end
         "ring_reset_copy": begin
           test_ring_reset_copy();
+          test_done = 1'b1;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  initial begin
+    int serial;
+    serial = 0;
+    forever begin
+      wait (test_serial > serial);
+      serial = test_serial;
+      case (test_name)
+        "reset_handshake": begin
+          test_reset_handshake();
+          test_done = 1'b1;
+        end
+        "ring_cut": begin
+          test_ring_cut();
+          test_done = 1'b1;
+        end
+        "ring_idle": begin
+          test_ring_idle();
           test_done = 1'b1;
         end
         default: ;
