@@ -8,7 +8,11 @@ module cdef_search_tb;
   localparam int LANES = 14;
 
   localparam int SLOTS = 4;
-  localparam int SLOT_BEATS = 4096;
+  // The full frame needs larger slots, which would slow every other run
+`ifndef CDEF_TB_SLOT_BEATS
+  `define CDEF_TB_SLOT_BEATS 4096
+`endif
+  localparam int SLOT_BEATS = `CDEF_TB_SLOT_BEATS;
   localparam int SLOT_OUTPUTS = 64;
   localparam int MAX_ENTRIES = 8;
   localparam int MAX_OUTPUTS = 8;
@@ -76,6 +80,7 @@ module cdef_search_tb;
 
   // Run state
   string       test_name = "workload";
+  string       case_root = "tests/cases/";
   int          cycle = 0;
   int          watchdog_limit = 300000;
   int          test_start_cycle = 0;
@@ -402,7 +407,7 @@ module cdef_search_tb;
     int    source_expected;
     int    count;
 
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_root, name, "/"};
 
     // Read the parameters
     foreach (file_params[i]) file_params[i] = 32'hFFFF_FFFF;
@@ -2083,6 +2088,7 @@ module cdef_search_tb;
       "preset_hold":         test_cases = '{"workload"};
       "impulses":            test_cases = '{"impulses", "strip"};
       "far_taps":            test_cases = '{"far_taps"};
+      "full_frame":          test_cases = '{"full_frame"};
       "first_pairing":       test_cases = '{"one", "noisy"};
       "reset_edges":         test_cases = '{"one"};
       "commit_back_to_back": test_cases = '{"one", "impulses"};
@@ -2106,6 +2112,7 @@ module cdef_search_tb;
     stream_beat[0] = 0;
     stream_beat[1] = 0;
     void'($value$plusargs("test=%s", test_list));
+    void'($value$plusargs("cases=%s", case_root));
     $display("[0] test %s", test_list);
 
     // Split a list such as first_pairing,reset_edges
@@ -2190,7 +2197,7 @@ module cdef_search_tb;
       wait (test_serial > serial);
       serial = test_serial;
       case (test_name)
-        "directions", "far_taps": begin
+        "directions", "far_taps", "full_frame": begin
           test_single();
           test_done = 1'b1;
         end
