@@ -495,9 +495,12 @@ Ring reset (``ring_rst_n``) alone:
 First cycle after a core reset ends: the input readies and
 ``preset_valid`` are low, so a beat presented there is not transferred.
 When the ring already holds a committed set with enable set, a port
-raises its ready for a waiting beat within 40 ns of the release of
-``rst_n`` when no copy handshake was in progress at the reset, the time
-of one handshake, and within 70 ns otherwise.
+raises its ready for a waiting beat within three ``ring_clk`` periods
+and 13 ``clk`` cycles of the release of ``rst_n`` (42.5 ns) when no copy
+handshake was in progress at the reset. Otherwise the acknowledge of
+that handshake must fall first, and the ready rises within six
+``ring_clk`` periods and 15 ``clk`` cycles (74.4 ns). The Specification
+document derives both bounds under Clocks, resets and modes.
 
 Where requests meet
 -------------------

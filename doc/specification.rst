@@ -595,6 +595,60 @@ takes one handshake when the set is unchanged, about 30 core cycles, and
 two handshakes and four settling cycles when it has changed, about 100
 core cycles.
 
+The first copy after a core reset decides when the ports can raise their
+readies. The table below counts its stages from the rising edge of
+``clk`` before the release of ``rst_n``, which is the worst case. A
+signal that crosses to the other clock is sampled at that clock's next
+rising edge, at most one of its periods later, and the count includes
+the edge that a synchroniser may miss. The copied set always differs
+from the core's reset copy, because that copy has enable clear, so the
+ports always wait the four settling cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Stage
+     - No handshake in progress
+     - Handshake in progress
+   * - ``u_core_reset`` releases just after the fourth edge, and
+       ``cdef_frame_ctrl`` raises the request at the fifth
+       (``request_raise``)
+     - 5 ``clk``
+     - none
+   * - The request falls in reset, at the fourth edge at the latest
+     - none
+     - 4 ``clk``
+   * - ``cdef_ring`` passes the low request through ``u_request_sync``
+       and drops the acknowledge at its third edge
+       (``copy_ack <= request_sync``)
+     - none
+     - 3 ``ring_clk``
+   * - The core sees the low acknowledge through ``u_ack_sync``, which
+       is left out of the core reset, and raises the request at the
+       next edge
+     - none
+     - 3 ``clk``
+   * - ``cdef_ring`` passes the request through ``u_request_sync``, and
+       at its third edge captures the set and the status and raises the
+       acknowledge (``capture``)
+     - 3 ``ring_clk``
+     - 3 ``ring_clk``
+   * - The core passes the acknowledge through ``u_ack_sync`` and takes
+       the set at the next edge (``request_done``, ``copy_ready``,
+       ``copy_take``)
+     - 3 ``clk``
+     - 3 ``clk``
+   * - ``settle`` counts down four cycles, then ``frame_enable`` rises
+     - 4 ``clk``
+     - 4 ``clk``
+   * - ``cdef_input_port`` registers the ready for a waiting beat
+     - 1 ``clk``
+     - 1 ``clk``
+   * - Total
+     - 3 ``ring_clk`` and 13 ``clk``, 42.5 ns
+     - 6 ``ring_clk`` and 15 ``clk``, 74.4 ns
+
 Scan
 ----
 

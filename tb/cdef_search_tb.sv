@@ -18,7 +18,7 @@ module cdef_search_tb;
   localparam int MAX_OUTPUTS = 8;
   localparam int RING_SLOTS = 64;
   localparam logic [127:0] BEAT_FILL = {4{32'h5AC3_A53C}};
-  localparam real COPY_READY_NS = 40.0;
+  localparam real RING_PERIOD_NS = 10.0;
   localparam int RESET_EDGES = 2;
   localparam int RING_QUIET_EDGES = 3;
 
@@ -246,7 +246,7 @@ module cdef_search_tb;
   initial begin
     #3.217;
     forever begin
-      #5.0;
+      #(RING_PERIOD_NS / 2.0);
       ring_clk = ~ring_clk;
       if (ring_clk) begin
         ring_rise_time = $realtime;
@@ -640,6 +640,16 @@ module cdef_search_tb;
     #(hold_ns);
   endtask
 
+  // Bound the readies after a core reset
+  // The bound is three ring_clk periods and 13 core cycles with no copy
+  // handshake in flight, and six and 15 when the acknowledge must fall first.
+  function automatic real copy_ready_ns(input bit handshake_in_flight);
+    if (handshake_in_flight) begin
+      return 6.0 * RING_PERIOD_NS + 15.0 * period_ns;
+    end
+    return 3.0 * RING_PERIOD_NS + 13.0 * period_ns;
+  endfunction
+
   // Core reset
   task automatic core_reset_assert();
     @(posedge clk);
@@ -663,8 +673,7 @@ module cdef_search_tb;
 
   // Time the first copy after a core reset
   // The core reset falls during a frame, so no handshake is in flight and the
-  // first copy takes a single request and acknowledge. The readies must rise
-  // within COPY_READY_NS of the release, which two handshakes exceed.
+  // first copy takes a single request and acknowledge.
   task automatic check_ready_delay();
     int waited;
     waited = 0;
@@ -677,9 +686,9 @@ module cdef_search_tb;
     end
     $display("[%0d] readies rose %0d cycles (%.1f ns) after the core reset's release", cycle, ready_delay,
              ready_delay * period_ns);
-    if (ready_delay * period_ns > COPY_READY_NS) begin
+    if (ready_delay * period_ns > copy_ready_ns(1'b0)) begin
       fail($sformatf("readies rose %.1f ns after the release, beyond one copy handshake (%.1f ns)",
-                     ready_delay * period_ns, COPY_READY_NS));
+                     ready_delay * period_ns, copy_ready_ns(1'b0)));
     end
   endtask
 
@@ -1871,7 +1880,7 @@ module cdef_search_tb;
     // Reset as both first beats are taken, while the core may still be asking for a copy
     core_reset_on(0, "both first beats taken at the next edge");
     core_release_at(12, 0.3);
-    check_ready_window(70.0);
+    check_ready_window(copy_ready_ns(1'b1));
     if (stream_taken[0] == 0 || stream_taken[1] == 0) begin
       fail("the first beats at the edge after the assertion were not taken");
     end
@@ -1890,7 +1899,7 @@ module cdef_search_tb;
     core_reset_on(1, "both first beats waiting during the copy");
     core_release_at(12, 0.3);
     inputs_blocked = 1'b0;
-    check_ready_window(70.0);
+    check_ready_window(copy_ready_ns(1'b1));
 
     // Frame 2 runs on the new set
     wait_outputs(2, 0);
@@ -1912,12 +1921,12 @@ module cdef_search_tb;
       fail("preset beat 1 at the edge after the assertion was not taken");
     end
     core_release_at(12, 0.3);
-    check_ready_window(COPY_READY_NS);
+    check_ready_window(copy_ready_ns(1'b0));
 
     // Reset with a beat waiting in the middle of frame 4
     core_reset_on(2, "a recon beat valid and not taken");
     core_release_at(12, 0.3);
-    check_ready_window(COPY_READY_NS);
+    check_ready_window(copy_ready_ns(1'b0));
     wait_outputs(3, 0);
   endtask
 
