@@ -392,7 +392,7 @@ set.
      - 7:0
      - 0x00
      - Read only. Frames completed by the core, modulo 256, as of the
-       core's last copy
+       core's last request handshake
    * - 0x0B, 0x0C
      - SB_CYCLES
      - 15:0
@@ -406,9 +406,13 @@ set.
      - Read only. ``select_cycles`` of the last completed frame,
        saturating, bits 7:0 at 0x0D
 
-FRAMES, SB_CYCLES and SELECT_CYCLES are carried from the core with each
-copy, so they are updated while the core is idle between frames. They
-read zero after a ring reset until the next copy.
+FRAMES, SB_CYCLES and SELECT_CYCLES are carried from the core with every
+request handshake, whether or not it copies a set, so they are updated
+while the core is idle between frames. They read zero from a ring reset
+until the core's next request handshake. While the core is idle, that
+handshake comes within one handshake time of the release, even when no
+set has been committed since the reset. During a frame the core makes
+no request, so they read zero until the frame's last preset beat.
 
 The reset values describe 1920x1080 (240 by 135 in 8-pixel units,
 510 superblocks). A commit is refused when ``W/8`` or ``H/8`` is zero or
