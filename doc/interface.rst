@@ -392,7 +392,7 @@ set.
      - 7:0
      - 0x00
      - Read only. Frames completed by the core, modulo 256, as of the
-       core's last copy
+       core's last request handshake
    * - 0x0B, 0x0C
      - SB_CYCLES
      - 15:0
@@ -406,9 +406,13 @@ set.
      - Read only. ``select_cycles`` of the last completed frame,
        saturating, bits 7:0 at 0x0D
 
-FRAMES, SB_CYCLES and SELECT_CYCLES are carried from the core with each
-copy, so they are updated while the core is idle between frames. They
-read zero after a ring reset until the next copy.
+FRAMES, SB_CYCLES and SELECT_CYCLES are carried from the core with every
+request handshake, whether or not it copies a set, so they are updated
+while the core is idle between frames. They read zero from a ring reset
+until the core's next request handshake. While the core is idle, that
+handshake comes within one handshake time of the release, even when no
+set has been committed since the reset. During a frame the core makes
+no request, so they read zero until the frame's last preset beat.
 
 The reset values describe 1920x1080 (240 by 135 in 8-pixel units,
 510 superblocks). A commit is refused when ``W/8`` or ``H/8`` is zero or
@@ -495,9 +499,12 @@ Ring reset (``ring_rst_n``) alone:
 First cycle after a core reset ends: the input readies and
 ``preset_valid`` are low, so a beat presented there is not transferred.
 When the ring already holds a committed set with enable set, a port
-raises its ready for a waiting beat within 40 ns of the release of
-``rst_n`` when no copy handshake was in progress at the reset, the time
-of one handshake, and within 70 ns otherwise.
+raises its ready for a waiting beat within three ``ring_clk`` periods
+and 13 ``clk`` cycles of the release of ``rst_n`` (42.5 ns) when no copy
+handshake was in progress at the reset. Otherwise the acknowledge of
+that handshake must fall first, and the ready rises within six
+``ring_clk`` periods and 15 ``clk`` cycles (74.4 ns). The Specification
+document derives both bounds under Clocks, resets and modes.
 
 Where requests meet
 -------------------

@@ -8,13 +8,17 @@ module cdef_search_tb;
   localparam int LANES = 14;
 
   localparam int SLOTS = 4;
-  localparam int SLOT_BEATS = 4096;
+  // The full frame needs larger slots, which would slow every other run
+`ifndef CDEF_TB_SLOT_BEATS
+  `define CDEF_TB_SLOT_BEATS 4096
+`endif
+  localparam int SLOT_BEATS = `CDEF_TB_SLOT_BEATS;
   localparam int SLOT_OUTPUTS = 64;
   localparam int MAX_ENTRIES = 8;
   localparam int MAX_OUTPUTS = 8;
   localparam int RING_SLOTS = 64;
   localparam logic [127:0] BEAT_FILL = {4{32'h5AC3_A53C}};
-  localparam real COPY_READY_NS = 40.0;
+  localparam real RING_PERIOD_NS = 10.0;
   localparam int RESET_EDGES = 2;
   localparam int RING_QUIET_EDGES = 3;
 
@@ -76,6 +80,7 @@ module cdef_search_tb;
 
   // Run state
   string       test_name = "workload";
+  string       case_root = "tests/cases/";
   int          cycle = 0;
   int          watchdog_limit = 300000;
   int          test_start_cycle = 0;
@@ -168,6 +173,8 @@ module cdef_search_tb;
   logic [7:0]  ring_got [RING_SLOTS];
   bit          ring_hold_known = 1'b0;
   bit          ring_idle_seen = 1'b0;
+  bit          ring_zero_watch = 1'b0;
+  int          ring_watch_edges = 0;
   logic [7:0]  ring_hold_byte = 8'h00;
 
   // Register model of the ring
@@ -239,7 +246,7 @@ module cdef_search_tb;
   initial begin
     #3.217;
     forever begin
-      #5.0;
+      #(RING_PERIOD_NS / 2.0);
       ring_clk = ~ring_clk;
       if (ring_clk) begin
         ring_rise_time = $realtime;
@@ -400,7 +407,7 @@ module cdef_search_tb;
     int    source_expected;
     int    count;
 
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_root, name, "/"};
 
     // Read the parameters
     foreach (file_params[i]) file_params[i] = 32'hFFFF_FFFF;
@@ -633,6 +640,16 @@ module cdef_search_tb;
     #(hold_ns);
   endtask
 
+  // Bound the readies after a core reset
+  // The bound is three ring_clk periods and 13 core cycles with no copy
+  // handshake in flight, and six and 15 when the acknowledge must fall first.
+  function automatic real copy_ready_ns(input bit handshake_in_flight);
+    if (handshake_in_flight) begin
+      return 6.0 * RING_PERIOD_NS + 15.0 * period_ns;
+    end
+    return 3.0 * RING_PERIOD_NS + 13.0 * period_ns;
+  endfunction
+
   // Core reset
   task automatic core_reset_assert();
     @(posedge clk);
@@ -656,8 +673,7 @@ module cdef_search_tb;
 
   // Time the first copy after a core reset
   // The core reset falls during a frame, so no handshake is in flight and the
-  // first copy takes a single request and acknowledge. The readies must rise
-  // within COPY_READY_NS of the release, which two handshakes exceed.
+  // first copy takes a single request and acknowledge.
   task automatic check_ready_delay();
     int waited;
     waited = 0;
@@ -670,9 +686,9 @@ module cdef_search_tb;
     end
     $display("[%0d] readies rose %0d cycles (%.1f ns) after the core reset's release", cycle, ready_delay,
              ready_delay * period_ns);
-    if (ready_delay * period_ns > COPY_READY_NS) begin
+    if (ready_delay * period_ns > copy_ready_ns(1'b0)) begin
       fail($sformatf("readies rose %.1f ns after the release, beyond one copy handshake (%.1f ns)",
-                     ready_delay * period_ns, COPY_READY_NS));
+                     ready_delay * period_ns, copy_ready_ns(1'b0)));
     end
   endtask
 
@@ -717,6 +733,24 @@ module cdef_search_tb;
       ring_hold_known = ring_rst_n;
       ring_got[slot] = ring_out_data;
       ring_exp_valid[slot] = 1'b0;
+    end
+  end
+
+  // Hold ring_out low and zero after a ring reset until the next byte
+  initial forever begin
+    @(posedge ring_clk);
+    ring_watch_edges = ring_zero_watch ? ring_watch_edges + 1 : 0;
+    @(negedge ring_clk);
+    if (ring_zero_watch) begin
+      if (ring_out_valid) begin
+        if (!ring_rst_n) begin
+          fail("ring_out_valid high in a ring reset with the input idle");
+        end
+        ring_zero_watch = 1'b0;
+      end else if (ring_watch_edges > RESET_EDGES && ring_out_data !== 8'h00) begin
+        fail($sformatf("ring_out_data %h after ring edge %0d, not zero after the ring reset", ring_out_data,
+                       ring_edge));
+      end
     end
   end
 
@@ -863,13 +897,19 @@ module cdef_search_tb;
     fail("STATUS bit 2 never rose after a commit");
   endtask
 
-  task automatic check_reset_registers();
+  task automatic check_set_registers();
     logic [7:0] value;
     for (int address = 0; address < 8; address++) begin
       ring_read(address[6:0], REG_RESET[address], 8'hFF, value);
     end
     ring_read(ADDR_COMMIT, 8'h00, 8'hFF, value);
-    for (int address = 9; address < 16; address++) begin
+    ring_read(ADDR_STATUS, 8'h00, 8'hFF, value);
+  endtask
+
+  task automatic check_reset_registers();
+    logic [7:0] value;
+    check_set_registers();
+    for (int address = 10; address < 16; address++) begin
       ring_read(address[6:0], 8'h00, 8'hFF, value);
     end
     $display("[%0d] every ring register reads its reset value", cycle);
@@ -1040,6 +1080,7 @@ module cdef_search_tb;
     inputs_blocked = 1'b0;
     outputs_blocked = 1'b0;
     ring_gap = 0;
+    ring_zero_watch = 1'b0;
     frames_done = 0;
     status_refused = 1'b0;
     status_committed = 1'b0;
@@ -1770,6 +1811,272 @@ module cdef_search_tb;
     wait_outputs(1, 0);
   endtask
 
+  // Time the readies after a core reset, from the release
+  // The core's own reset ends just after the fourth rising edge after the
+  // release and the cycle after it has no ready, so a ready seen before the
+  // fifth edge came too early.
+  task automatic check_ready_window(input real limit_ns);
+    int edges;
+    forever begin
+      @(negedge clk);
+      edges = cycle - release_cycle;
+      if (recon_ready || source_ready) begin
+        break;
+      end
+      if (preset_valid && edges < 5) begin
+        fail($sformatf("preset_valid high %0d rising edges after the core reset's release", edges));
+      end
+      if (edges > 5000) begin
+        fail("no input ready within 5000 cycles of the core reset's release");
+      end
+    end
+    $display("[%0d] readies rose %0d cycles (%.1f ns) after the core reset's release, limit %.1f ns", cycle, edges,
+             edges * period_ns, limit_ns);
+    if (edges < 5) begin
+      fail($sformatf("a ready rose %0d rising edges after the release, before the core's reset had ended", edges));
+    end
+    if (edges * period_ns > limit_ns) begin
+      fail($sformatf("readies rose %.1f ns after the release, beyond %.1f ns", edges * period_ns, limit_ns));
+    end
+  endtask
+
+  // Wait at falling edges until a condition holds, then assert the core reset
+  // The reset falls a tenth of a cycle after the falling edge, so a transfer
+  // seen there lands at the first rising edge after the assertion.
+  task automatic core_reset_on(input int kind, input string what);
+    int  waited;
+    bit  found;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      #(period_ns * 0.1);
+      waited++;
+      case (kind)
+        0: found = in_valid[0] && in_valid[1] && in_first[0] && in_first[1] && recon_ready && source_ready;
+        1: found = in_valid[0] && in_first[0] && in_valid[1] && in_first[1] && !recon_ready && !source_ready;
+        2: found = in_valid[0] && !recon_ready && stream_entry[0] == 4 && stream_beat[0] > 300;
+        default: found = preset_valid && preset_ready && sink_beat == 1;
+      endcase
+      if (waited > 40000) begin
+        fail({"no handshake to reset: ", what});
+      end
+    end while (!found);
+    rst_n = 1'b0;
+    $display("[%0d] rst_n asserted with %s (recon valid %0d ready %0d, source valid %0d ready %0d, preset valid %0d ready %0d)",
+             cycle, what, in_valid[0], recon_ready, in_valid[1], source_ready, preset_valid, preset_ready);
+  endtask
+
+  // Core reset with a handshake in flight on each port in turn
+  task automatic test_reset_handshake();
+    logic [7:0] value;
+    add_output(0);
+    add_output(1);
+    add_output(1);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(1, 1, 1'b1, 0, 0);
+    add_entry(1, 2, 1'b0, 0, 0);
+    add_entry(1, 2, 1'b1, 0, 0);
+    add_entry(1, 2, 1'b1, 0, 0);
+    inputs_blocked = 1'b1;
+    start_resets(20);
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+
+    // Reset as both first beats are taken, while the core may still be asking for a copy
+    core_reset_on(0, "both first beats taken at the next edge");
+    core_release_at(12, 0.3);
+    check_ready_window(copy_ready_ns(1'b1));
+    if (stream_taken[0] == 0 || stream_taken[1] == 0) begin
+      fail("the first beats at the edge after the assertion were not taken");
+    end
+
+    // Frame 1 is the same frame again, and FRAMES holds no count of the cut one
+    wait (stream_entry[0] == 1 && stream_beat[0] >= 60);
+    ring_read(ADDR_FRAMES, 8'h00, 8'hFF, value);
+    $display("[%0d] FRAMES reads 0 in the frame after the cut one", cycle);
+
+    // Commit another set, so that the copy after frame 1 takes two handshakes
+    program_set(1, 1'b1);
+    wait_outputs(1, 0);
+    frames_done = 1;
+    wait_cycles(20);
+    inputs_blocked = 1'b1;
+    core_reset_on(1, "both first beats waiting during the copy");
+    core_release_at(12, 0.3);
+    inputs_blocked = 1'b0;
+    check_ready_window(copy_ready_ns(1'b1));
+
+    // Frame 2 runs on the new set
+    wait_outputs(2, 0);
+    settle_ring();
+    ring_read(ADDR_FRAMES, 8'h00, 8'h00, value);
+    if (value != 8'd1 && value != 8'd2) begin
+      fail($sformatf("FRAMES reads %0d after two completed frames and a cut one, expected 1 or 2", value));
+    end
+    $display("[%0d] FRAMES reads %0d after two completed frames", cycle, value);
+
+    // Reset as frame 3's preset beat 1 is taken
+    entry_go[3] = 1'b1;
+    core_reset_on(3, "preset beat 1 taken at the next edge");
+    if (sink_beat != 1 || sink_index != 2) begin
+      fail("not in frame 3's preset list");
+    end
+    wait_cycles(2);
+    if (sink_beat < 2) begin
+      fail("preset beat 1 at the edge after the assertion was not taken");
+    end
+    core_release_at(12, 0.3);
+    check_ready_window(copy_ready_ns(1'b0));
+
+    // Reset with a beat waiting in the middle of frame 4
+    core_reset_on(2, "a recon beat valid and not taken");
+    core_release_at(12, 0.3);
+    check_ready_window(copy_ready_ns(1'b0));
+    wait_outputs(3, 0);
+  endtask
+
+  // Cut packets addressed to the engine
+  // Byte 0 leaves before the node can know that the packet will be cut, so
+  // it carries the done bit as usual. Nothing may be served.
+  task automatic ring_cut_packet(input logic [6:0] address, input int bytes);
+    int edge_number;
+    ring_byte(8'h00, 8'h80, 8'hFF, edge_number);
+    if (bytes > 1) begin
+      ring_byte({1'b1, address}, {1'b1, address}, 8'hFF, edge_number);
+    end
+    ring_idle(1);
+    $display("[%0d] write to 0x%h cut after %0d bytes", cycle, address, bytes);
+  endtask
+
+  task automatic test_ring_cut();
+    logic [7:0] value;
+    int         edge_number;
+    add_output(0);
+    add_output(0);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(0, 1, 1'b0, 0, 0);
+    inputs_blocked = 1'b1;
+    start_resets(20);
+
+    // Fill the shadow set, then cut commits short
+    ring_write(ADDR_WIDTH_LO, 8'(case_width8[0]));
+    ring_write(7'h01, 8'(case_width8[0] / 256));
+    ring_write(7'h02, 8'(case_height8[0]));
+    ring_write(7'h03, 8'(case_height8[0] / 256));
+    ring_write(ADDR_LAMBDA_LO, 8'(case_lambda[0]));
+    ring_write(ADDR_LAMBDA_HI, 8'(case_lambda[0] / 256));
+    ring_write(ADDR_DAMPING, 8'(case_damping[0]));
+    ring_write(ADDR_CONTROL, 8'h01);
+    ring_cut_packet(ADDR_COMMIT, 2);
+    ring_cut_packet(ADDR_COMMIT, 1);
+    check_status(-1);
+    wait_cycles(300);
+    $display("[%0d] no commit from the cut packets, and no beat taken in 300 cycles", cycle);
+
+    // Commit whole and run frame 0
+    ring_write(ADDR_COMMIT, 8'h00);
+    inputs_blocked = 1'b0;
+    wait_outputs(1, 0);
+    wait_copied();
+
+    // Change the shadow damping and cut a commit and a write to CONTROL
+    ring_write(ADDR_DAMPING, 8'(case_damping[0] ^ 1));
+    ring_cut_packet(ADDR_COMMIT, 2);
+    check_status(1);
+    ring_cut_packet(ADDR_CONTROL, 2);
+    ring_read(ADDR_CONTROL, 8'h01, 8'hFF, value);
+    $display("[%0d] STATUS and CONTROL unchanged by the cut packets", cycle);
+
+    // Cut a commit by a ring reset after byte 1, in the middle of frame 1
+    entry_go[1] = 1'b1;
+    wait (stream_entry[0] == 1 && stream_beat[0] >= 200);
+    ring_byte(8'h00, 8'h80, 8'hFF, edge_number);
+    ring_byte({1'b1, ADDR_COMMIT}, {1'b1, ADDR_COMMIT}, 8'hFF, edge_number);
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    #1.0;
+    ring_in_valid = 1'b0;
+    ring_reset_pulse(4);
+    ring_idle(RING_QUIET_EDGES + 3);
+    check_reset_registers();
+    ring_read(ADDR_STATUS, 8'h00, 8'hFB, value);
+
+    // Frame 1 runs on the kept copy, with the damping of frame 0
+    wait_outputs(2, 0);
+  endtask
+
+  // Ring reset with the input idle, then the first packet at the earliest edge
+  task automatic ring_reset_idle(input int cycles);
+    if (ring_in_valid) begin
+      fail("ring input not idle at the ring reset");
+    end
+    ring_zero_watch = 1'b1;
+    ring_reset_pulse(cycles);
+    ring_idle(2);
+    if (ring_edge != ring_release_edge + 2) begin
+      fail("the ring master missed the second edge after the release");
+    end
+  endtask
+
+  task automatic test_ring_idle();
+    logic [7:0] value;
+    int         frames;
+    int         sb_cycles;
+    int         select_cycles;
+    add_output(0);
+    add_output(0);
+    add_entry(0, 0, 1'b1, 0, 0);
+    add_entry(0, 1, 1'b0, 0, 0);
+    inputs_blocked = 1'b1;
+    start_resets(20);
+    program_set(0, 1'b1);
+    inputs_blocked = 1'b0;
+
+    // Reset the ring in mid-frame, with a byte left on ring_out
+    wait (stream_entry[0] == 0 && stream_beat[0] >= 200);
+    ring_write(ADDR_LAMBDA_LO, 8'h5A);
+    ring_idle(2);
+    ring_reset_idle(4);
+    ring_write(ADDR_LAMBDA_LO, 8'h3C);
+    ring_read(ADDR_LAMBDA_LO, 8'h3C, 8'hFF, value);
+    $display("[%0d] idle through the ring reset: the packet from the fourth edge was served", cycle);
+    ring_write(ADDR_LAMBDA_LO, 8'h00);
+    check_reset_registers();
+
+    // The core finishes the frame on its copy
+    wait_outputs(1, 0);
+
+    // Reset the ring for three cycles while the core is idle, then commit again
+    ring_write(ADDR_LAMBDA_HI, 8'hA5);
+    ring_idle(2);
+    ring_reset_idle(3);
+    inputs_blocked = 1'b1;
+    program_set(0, 1'b1);
+    wait_copied();
+    inputs_blocked = 1'b0;
+    entry_go[1] = 1'b1;
+    wait_outputs(2, 0);
+    frames_done = 2;
+
+    // Reset the ring again while the core is idle between frames
+    // The idle core's requests copy nothing until the next commit, but each
+    // handshake still carries its figures, so they read as before the reset.
+    settle_ring();
+    read_figures(frames, sb_cycles, select_cycles);
+    ring_write(ADDR_LAMBDA_HI, 8'hC3);
+    ring_idle(2);
+    ring_reset_idle(4);
+    ring_read(ADDR_STATUS, 8'h00, 8'hFB, value);
+    $display("[%0d] idle through the ring reset with the core idle: the packet from the fourth edge was served",
+             cycle);
+    check_figures_held(sb_cycles, select_cycles);
+    $display("[%0d] FRAMES reads %0d after the ring reset with the core idle and no commit since", cycle,
+             frames_done);
+    check_set_registers();
+    $display("[%0d] every register of the set reads its reset value", cycle);
+  endtask
+
   // Watchdog
   initial begin
     void'($value$plusargs("watchdog=%d", watchdog_limit));
@@ -1800,12 +2107,16 @@ module cdef_search_tb;
       "preset_hold":         test_cases = '{"workload"};
       "impulses":            test_cases = '{"impulses", "strip"};
       "far_taps":            test_cases = '{"far_taps"};
+      "full_frame":          test_cases = '{"full_frame"};
       "first_pairing":       test_cases = '{"one", "noisy"};
       "reset_edges":         test_cases = '{"one"};
       "commit_back_to_back": test_cases = '{"one", "impulses"};
       "preset_first":        test_cases = '{"one"};
       "ring_framing":        test_cases = '{"one"};
       "ring_reset_copy":     test_cases = '{"far_taps", "one"};
+      "reset_handshake":     test_cases = '{"one", "noisy"};
+      "ring_cut":            test_cases = '{"one"};
+      "ring_idle":           test_cases = '{"one"};
       default:               return 1'b0;
     endcase
     return 1'b1;
@@ -1820,6 +2131,7 @@ module cdef_search_tb;
     stream_beat[0] = 0;
     stream_beat[1] = 0;
     void'($value$plusargs("test=%s", test_list));
+    void'($value$plusargs("cases=%s", case_root));
     $display("[0] test %s", test_list);
 
     // Split a list such as first_pairing,reset_edges
@@ -1904,7 +2216,7 @@ module cdef_search_tb;
       wait (test_serial > serial);
       serial = test_serial;
       case (test_name)
-        "directions", "far_taps": begin
+        "directions", "far_taps", "full_frame": begin
           test_single();
           test_done = 1'b1;
         end
@@ -1998,6 +2310,30 @@ module cdef_search_tb;
         end
         "ring_reset_copy": begin
           test_ring_reset_copy();
+          test_done = 1'b1;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  initial begin
+    int serial;
+    serial = 0;
+    forever begin
+      wait (test_serial > serial);
+      serial = test_serial;
+      case (test_name)
+        "reset_handshake": begin
+          test_reset_handshake();
+          test_done = 1'b1;
+        end
+        "ring_cut": begin
+          test_ring_cut();
+          test_done = 1'b1;
+        end
+        "ring_idle": begin
+          test_ring_idle();
           test_done = 1'b1;
         end
         default: ;
