@@ -45,73 +45,129 @@ foreach scene [list $slow_corner TT $fast_corner] {
   }
 }
 puts "eco: round $round, [llength $slow_pins] pins over their slew limit"
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_mode func
 
-# Size up the driver of each slow pin, a clock buffer to the next in the
-# list and any other cell to its next drive strength
-set sizes [concat $clock_buffers [list $clock_root_buffer]]
+# Choose the round's repair. Slow edges come first. Once none is left, hold
+# is timed again, because a resized or split clock buffer moves the arrival
+# at every register below it. Hold is repaired to the stage's margin when
+# any scene falls below eco_hold_floor.
+set eco_hold_floor 8
+set worst_hold 1e30
+foreach scene [list $slow_corner TT $fast_corner shift_$slow_corner shift_TT shift_$fast_corner] {
+  set worst_hold [expr {min($worst_hold, [worst_slack -min -scene $scene])}]
+}
+puts "eco: round $round, worst hold slack [format %.1f $worst_hold] ps"
 set touched {}
 set long_pins {}
-foreach pin $slow_pins {
-  set load [$block findITerm $pin]
-  if {$load eq "NULL"} {
-    error "eco: no pin $pin"
-  }
-  set net [$load getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    puts "eco: $pin is driven by a port, left as it is"
-    continue
-  }
-  set inst [$driver getInst]
-  if {[$inst getName] in $touched} {
-    lappend long_pins $pin
-    continue
-  }
-  set master [[$inst getMaster] getName]
-  set at [lsearch $sizes $master]
-  if {$at >= 0 && $at < [llength $sizes] - 1} {
-    set bigger [lindex $sizes [expr {$at + 1}]]
-  } elseif {[regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> stem drive fast tail]} {
-    set bigger ""
-    foreach step {2 3 4 5 6 8 10 12 16} {
-      if {$step <= $drive} continue
-      set candidate [[ord::get_db] findMaster $stem$step$fast$tail]
-      if {$candidate ne "NULL"} {
-        set bigger $stem$step$fast$tail
-        break
-      }
+if {[llength $slow_pins]} {
+  set repair slew
+} elseif {$worst_hold < $eco_hold_floor} {
+  set repair hold
+} else {
+  set repair none
+}
+puts "eco: round $round repairs $repair"
+
+if {$repair eq "slew"} {
+  # Size up the driver of each slow pin, a clock buffer to the next in the
+  # list and any other cell to its next drive strength
+  set sizes [concat $clock_buffers [list $clock_root_buffer]]
+  foreach pin $slow_pins {
+    set load [$block findITerm $pin]
+    if {$load eq "NULL"} {
+      error "eco: no pin $pin"
     }
-  } else {
-    set bigger ""
+    set net [$load getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "eco: $pin is driven by a port, left as it is"
+      continue
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] in $touched && ![$load isInputSignal]} {
+      puts "eco: $pin is the output of a cell already sized up"
+      continue
+    }
+    if {[$inst getName] in $touched} {
+      lappend long_pins $pin
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set at [lsearch $sizes $master]
+    if {$at >= 0 && $at < [llength $sizes] - 1} {
+      set bigger [lindex $sizes [expr {$at + 1}]]
+    } elseif {[regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> stem drive fast tail]} {
+      set bigger ""
+      foreach step {2 3 4 5 6 8 10 12 16} {
+        if {$step <= $drive} continue
+        set candidate [[ord::get_db] findMaster $stem$step$fast$tail]
+        if {$candidate ne "NULL"} {
+          set bigger $stem$step$fast$tail
+          break
+        }
+      }
+    } else {
+      set bigger ""
+    }
+    if {$bigger eq ""} {
+      lappend long_pins $pin
+      continue
+    }
+    replace_cell [$inst getName] $bigger
+    lappend touched [$inst getName]
+    puts "eco: $pin, [$inst getName] $master -> $bigger"
   }
-  if {$bigger eq ""} {
-    lappend long_pins $pin
-    continue
+
+  # Split the wire to each pin whose driver is already the largest with a
+  # buffer half way, since the wire, not the driver, makes its edge slow
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pin $long_pins {
+    set load [$block findITerm $pin]
+    set driver [[$load getNet] getFirstOutput]
+    lassign [$load getAvgXY] - load_x load_y
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set x [expr {($load_x + $driver_x) / 2.0 / $dbu}]
+    set y [expr {($load_y + $driver_y) / 2.0 / $dbu}]
+    set master [expr {[[$load getNet] getSigType] eq "CLOCK" ? [lindex $clock_buffers end] : $port_buffer}]
+    set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -buffer_name eco_split \
+      -net_name eco_split -location [list $x $y]]
+    if {[catch {get_full_name $buffer} name]} {
+      set name [$buffer getName]
+    }
+    [[[$block findInst $name] findITerm Y] getNet] setSigType [[[[$block findInst $name] findITerm A] getNet] getSigType]
+    lappend touched $name
+    puts "eco: $pin, wire split by $name ($master) at ([format %.1f $x], [format %.1f $y])"
   }
-  replace_cell [$inst getName] $bigger
-  lappend touched [$inst getName]
-  puts "eco: $pin, [$inst getName] $master -> $bigger"
 }
 
-# Split the wire to each pin whose driver is already the largest with a
-# buffer half way, since the wire, not the driver, makes its edge slow
-set dbu [$block getDbUnitsPerMicron]
-foreach pin $long_pins {
-  set load [$block findITerm $pin]
-  set driver [[$load getNet] getFirstOutput]
-  lassign [$load getAvgXY] - load_x load_y
-  lassign [$driver getAvgXY] - driver_x driver_y
-  set x [expr {($load_x + $driver_x) / 2.0 / $dbu}]
-  set y [expr {($load_y + $driver_y) / 2.0 / $dbu}]
-  set master [expr {[[$load getNet] getSigType] eq "CLOCK" ? [lindex $clock_buffers end] : $port_buffer}]
-  set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -buffer_name eco_split \
-    -net_name eco_split -location [list $x $y]]
-  if {[catch {get_full_name $buffer} name]} {
-    set name [$buffer getName]
+# Repair hold with every placed cell locked, so that only the new buffers
+# move, and note each cell that is new or has a new master
+if {$repair eq "hold"} {
+  set masters [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  [[[$block findInst $name] findITerm Y] getNet] setSigType [[[[$block findInst $name] findITerm A] getNet] getSigType]
-  lappend touched $name
-  puts "eco: $pin, wire split by $name ($master) at ([format %.1f $x], [format %.1f $y])"
+  global_route -start_incremental
+  set eco_incremental 1
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend touched $name
+    }
+  }
+  puts "eco: round $round, [llength $touched] cells added or resized by hold repair"
 }
 
 # Legalise the new and resized cells and route their nets again
@@ -119,7 +175,9 @@ if {$touched eq ""} {
   write_db $::env(ECO_OUT)
   puts "eco: round $round, nothing to repair, the routed design stands"
 } else {
-  detailed_placement
+  if {![info exists eco_incremental]} {
+    detailed_placement
+  }
   set nets {}
   foreach name $touched {
     foreach iterm [[$block findInst $name] getITerms] {
@@ -129,7 +187,9 @@ if {$touched eq ""} {
       }
     }
   }
-  global_route -start_incremental
+  if {![info exists eco_incremental]} {
+    global_route -start_incremental
+  }
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
