@@ -71,6 +71,74 @@ puts "cts: [llength $memories] SRAM clock pins taken off the tree"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
   -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr root_only
 report_cts -out_file $out/cts.txt
+
+# Move each tree stage that stands within trunk_stage_near of the stage that
+# drives it out to trunk_stage_spacing, away from its driver. Stacked stages
+# were joined by the router on M2 to M5, because their via stacks to the
+# trunk layers met in the same gcells. Only a buffer between two nets that
+# drive buffers alone moves, because the router puts every other clock net on
+# the signal layers. The leaf buffers so keep the places that balance their
+# registers, and a clock gate keeps its buffer beside it.
+set trunk_stage_near 4.0
+set trunk_stage_spacing 8.0
+proc stage_masters {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match ICG* $master]}]
+}
+
+# Tell whether a clock net drives buffers only. The router gives the trunk
+# layers only to such nets: a clock gate's input counts as a leaf load.
+proc buffer_net {net} {
+  set driver [$net getFirstOutput]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+set moved 0
+set pending {}
+foreach port {clk ring_clk} {
+  lappend pending [[$block findBTerm $port] getNet]
+}
+while {[llength $pending]} {
+  set next {}
+  foreach net $pending {
+    set driver [$net getFirstOutput]
+    set buffers_only [buffer_net $net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {![stage_masters $inst]} continue
+      set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+      set output_net [[$inst findITerm $output] getNet]
+      lappend next $output_net
+      if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+      if {!$buffers_only || ![buffer_net $output_net]} continue
+      lassign [inst_centre [$driver getInst]] driver_x driver_y
+      lassign [inst_centre $inst] load_x load_y
+      set dx [expr {$load_x - $driver_x}]
+      set dy [expr {$load_y - $driver_y}]
+      set distance [expr {abs($dx) + abs($dy)}]
+      if {$distance >= $trunk_stage_near} continue
+      if {$distance < 0.01} {
+        set dx 1.0
+        set dy 0.0
+        set distance 1.0
+      }
+      set scale [expr {$trunk_stage_spacing / $distance}]
+      set box [$inst getBBox]
+      set x [expr {round(($driver_x + $dx * $scale) * $dbu - ([$box xMax] - [$box xMin]) / 2.0)}]
+      set y [expr {round(($driver_y + $dy * $scale) * $dbu - ([$box yMax] - [$box yMin]) / 2.0)}]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  set pending $next
+}
+puts "cts: $moved tree stages moved away from their drivers"
+detailed_placement
 write_db $out/4_1_tree.odb
 
 # List every net of the tree by its source, through buffers and clock gates,
@@ -92,10 +160,15 @@ while {[llength $pending]} {
       set arrival [get_property [get_pins [iterm_name $driver]] arrival_max_rise]
     }
     set places {}
+    set trunk [buffer_net $net]
     foreach iterm [$net getITerms] {
-      lappend places [inst_centre [$iterm getInst]]
+      set tap_arrival $arrival
+      if {$iterm ne $driver} {
+        set tap_arrival [get_property [get_pins [iterm_name $iterm]] arrival_max_rise]
+      }
+      lappend places [concat [inst_centre [$iterm getInst]] $tap_arrival]
     }
-    lappend tree_nets [list $net $source $arrival $places]
+    lappend tree_nets [list $net $source $arrival $places $trunk]
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} continue
       set inst [$load getInst]
@@ -111,27 +184,37 @@ while {[llength $pending]} {
 }
 puts "cts: [llength $tree_nets] clock nets in the tree"
 
+# Weigh a late SRAM clock twice as much as an early one, since routing makes
+# the SRAM branches later than estimated and a late clock costs hold
+proc miss {arrival target} {
+  set late [expr {$arrival - $target}]
+  return [expr {$late > 0 ? 2.0 * $late : -$late}]
+}
+
 # Pick the tree net of a source whose arrival plus the buffers' delay comes
-# nearest the target. A net beyond memory_clock_reach of the buffer is reached
-# by repeaters every memory_clock_step, so that an SRAM far from the early
-# levels of the tree still gets a branch of its own from there.
+# nearest the target. Only nets that drive buffers alone are taken, since
+# any other clock net routes on the signal layers, and the nets of clock gates are left out, because a
+# gate is too weak for another load. A net beyond memory_clock_reach of the buffer is
+# reached by repeaters every memory_clock_step, so that an SRAM far from the
+# early levels of the tree still gets a branch of its own from there.
 proc pick_tree_net {source target delay x y max_stages} {
   global tree_nets memory_clock_reach memory_clock_step memory_clock_stage_delay
   set best ""
   set best_cost 1e30
   foreach entry $tree_nets {
-    lassign $entry net net_source arrival places
-    if {$net_source ne $source} continue
+    lassign $entry net net_source arrival places trunk
+    if {$net_source ne $source || !$trunk} continue
+    if {[$net getFirstOutput] ne "NULL" && [string match ICG* [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
     foreach place $places {
-      lassign $place px py
+      lassign $place px py tap_arrival
       set distance [expr {abs($px - $x) + abs($py - $y)}]
       set stages [expr {$distance <= $memory_clock_reach ? 0 : int(ceil(($distance - $memory_clock_reach) / $memory_clock_step))}]
       if {$stages > $max_stages} continue
-      set estimate [expr {$arrival + $delay + $stages * $memory_clock_stage_delay}]
-      set cost [expr {abs($estimate - $target) + 2.0 * $stages}]
+      set estimate [expr {$tap_arrival + $delay + $stages * $memory_clock_stage_delay}]
+      set cost [expr {[miss $estimate $target] + 2.0 * $stages}]
       if {$cost < $best_cost} {
         set best_cost $cost
-        set best [list $net $arrival $distance $place $stages]
+        set best [list $net $tap_arrival $distance $place $stages]
       }
     }
   }
@@ -141,10 +224,55 @@ proc pick_tree_net {source target delay x y max_stages} {
   return $best
 }
 
+# Add repeaters from an SRAM's clock buffer towards its feed, the last
+# within reach of the feed
+proc add_repeaters {buffer buffer_x pin_y place distance stages} {
+  global memory_clock_step memory_clock_buffer repeaters
+  lassign $place feed_x feed_y
+  set head $buffer
+  set head_x $buffer_x
+  set head_y $pin_y
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {min(1.0, $stage * $memory_clock_step / $distance)}]
+    set head_x [expr {$buffer_x + ($feed_x - $buffer_x) * $fraction}]
+    set head_y [expr {$pin_y + ($feed_y - $pin_y) * $fraction}]
+    set repeater [insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins $head/A] \
+      -buffer_name memory_branch -net_name memory_branch -location [list $head_x $head_y]]
+    if {[catch {get_full_name $repeater} head]} {
+      set head [$repeater getName]
+    }
+    incr repeaters
+  }
+  return [list $head $head_x $head_y]
+}
+
+# Take an SRAM's clock buffer off its feed, removing its repeaters
+proc remove_repeaters {buffer} {
+  set block [ord::get_db_block]
+  set input [[$block findInst $buffer] findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match memory_branch* [$inst getName]]} break
+    set upstream [[$inst findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
 # Hang each SRAM clock pin on a buffer of its own, fed from the tree net of
 # its own source that brings it about memory_clock_lead ahead of its
 # launching registers. The buffer keeps that net a trunk and its own net a
-# leaf. A second pass corrects the delay by the measured one.
+# leaf. A second pass corrects the delay by the measured one. The target
+# leads by memory_clock_route_allowance more, because in the routed layout
+# the SRAM clocks came 3 to 34 ps later than this stage's estimate while
+# the registers' clocks stayed within a few ps.
+set memory_clock_route_allowance 10
 set hung {}
 set repeaters 0
 foreach memory $memories {
@@ -154,7 +282,7 @@ foreach memory $memories {
     lappend arrivals [get_property $pin arrival_max_rise]
   }
   set launch_arrival [expr {[tcl::mathop::+ {*}$arrivals] / max(1, [llength $arrivals])}]
-  set target [expr {$launch_arrival - $memory_clock_lead}]
+  set target [expr {$launch_arrival - $memory_clock_lead - $memory_clock_route_allowance}]
   set macro [$block findInst $name]
   set pin_box [[$macro findITerm clk] getBBox]
   # Keep the buffer 6 um below the pin and beside the joint blockages
@@ -175,51 +303,61 @@ foreach memory $memories {
     set buffer_name [$buffer getName]
   }
 
-  # Add repeaters from the buffer towards the feed, the last within reach of it
-  lassign $place feed_x feed_y
-  set head $buffer_name
-  set head_x $buffer_x
-  set head_y $pin_y
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set fraction [expr {min(1.0, $stage * $memory_clock_step / $distance)}]
-    set head_x [expr {$buffer_x + ($feed_x - $buffer_x) * $fraction}]
-    set head_y [expr {$pin_y + ($feed_y - $pin_y) * $fraction}]
-    set repeater [insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins $head/A] \
-      -buffer_name memory_branch -net_name memory_branch -location [list $head_x $head_y]]
-    if {[catch {get_full_name $repeater} head]} {
-      set head [$repeater getName]
-    }
-    incr repeaters
-  }
-  lappend hung [list $name $source $target $head_x $head_y $buffer_name $head $arrival $stages]
+  lassign [add_repeaters $buffer_name $buffer_x $pin_y $place $distance $stages] head head_x head_y
+  lappend hung [list $name $source $target $buffer_x $pin_y $buffer_name $head $stages $place $distance]
 }
 puts "cts: [llength $hung] SRAM clock buffers, $repeaters repeaters on their branches"
 detailed_placement
 estimate_parasitics -placement
-set reported {}
-set memory_report [open $out/memory_clocks.txt w]
-puts $memory_report [format "%-56s %-22s %8s %8s %8s %7s" SRAM source target first second stages]
+
+# Hang again each SRAM whose clock missed its target by over 10 ps, with the
+# measured delay of its buffer in place of the estimate
+set final_stages [dict create]
+set first_arrival [dict create]
+set rehung {}
 foreach entry $hung {
-  lassign $entry name source target head_x head_y buffer head feed_arrival stages
-  set head_inst [$block findInst $head]
-  set feed [[$head_inst findITerm A] getNet]
+  lassign $entry name source target buffer_x pin_y buffer head stages place distance
+  dict set final_stages $name $stages
   set first [get_property [get_pins $buffer/Y] arrival_max_rise]
-  set delay [expr {$first - $feed_arrival}]
-  if {[catch {pick_tree_net $source $target $delay $head_x $head_y 0} pick]} {
-    set pick [list $feed]
-  }
-  set net [lindex $pick 0]
-  if {abs($first - $target) > 10 && [$net getName] ne [$feed getName]} {
-    [$head_inst findITerm A] disconnect
-    [$head_inst findITerm A] connect $net
-  }
-  lappend reported [list $name $source $target $first $buffer $stages]
+  dict set first_arrival $name $first
+  set error [expr {$first - $target}]
+  if {[miss $first $target] <= 10} continue
+  set delay [expr {$memory_clock_buffer_delay + $error}]
+  lassign [pick_tree_net $source $target $delay $buffer_x $pin_y $memory_clock_max_stages] \
+    net arrival new_distance new_place new_stages
+  set feed [[[$block findInst $head] findITerm A] getNet]
+  if {[$net getName] eq [$feed getName] && $new_stages == $stages} continue
+  remove_repeaters $buffer
+  [[$block findInst $buffer] findITerm A] connect $net
+  add_repeaters $buffer $buffer_x $pin_y $new_place $new_distance $new_stages
+  dict set final_stages $name $new_stages
+  lappend rehung [list $name $target $buffer_x $pin_y $buffer $first $feed $place $distance $stages]
 }
+puts "cts: [llength $rehung] SRAM clocks hung again"
+detailed_placement
 estimate_parasitics -placement
-foreach entry $reported {
-  lassign $entry name source target first buffer stages
-  puts $memory_report [format "%-56s %-22s %8.1f %8.1f %8.1f %7d" $name $source $target $first \
-    [get_property [get_pins $buffer/Y] arrival_max_rise] $stages]
+
+# Put back the first feed of each SRAM that the second came out worse for
+set restored 0
+foreach entry $rehung {
+  lassign $entry name target buffer_x pin_y buffer first feed place distance stages
+  set second [get_property [get_pins $buffer/Y] arrival_max_rise]
+  if {[miss $second $target] <= [miss $first $target]} continue
+  remove_repeaters $buffer
+  [[$block findInst $buffer] findITerm A] connect $feed
+  add_repeaters $buffer $buffer_x $pin_y $place $distance $stages
+  dict set final_stages $name $stages
+  incr restored
+}
+puts "cts: $restored SRAM clocks put back on their first feed"
+detailed_placement
+estimate_parasitics -placement
+set memory_report [open $out/memory_clocks.txt w]
+puts $memory_report [format "%-56s %-22s %8s %8s %8s %7s" SRAM source target first final stages]
+foreach entry $hung {
+  lassign $entry name source target buffer_x pin_y buffer
+  puts $memory_report [format "%-56s %-22s %8.1f %8.1f %8.1f %7d" $name $source $target \
+    [dict get $first_arrival $name] [get_property [get_pins $buffer/Y] arrival_max_rise] [dict get $final_stages $name]]
 }
 close $memory_report
 write_db $out/4_2_memories.odb
