@@ -14,6 +14,14 @@ source $::env(FLOW_DIR)/rc.tcl
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set block [ord::get_db_block]
 
+# Make one SRAM's clock buffer take 150 ps, to show that the check fails
+if {[info exists ::env(MEMORY_CLOCK_FAULT)] && $::env(MEMORY_CLOCK_FAULT) ne ""} {
+  set driver [[[[$block findInst $::env(MEMORY_CLOCK_FAULT)] findITerm clk] getNet] getFirstOutput]
+  set late_buffer [[$driver getInst] getName]
+  set_assigned_delay -cell -from $late_buffer/A -to $late_buffer/Y 150
+  puts "memory_clocks: fault, $late_buffer takes 150 ps"
+}
+
 set report [open $::env(REPORT_OUT) w]
 puts $report [format "%-56s %9s %9s %9s %9s %6s" SRAM clk_pin launch_min launch_mean lead registers]
 set leads {}
@@ -46,6 +54,20 @@ close $report
 if {[llength $leads] == 0} {
   error "memory_clocks: no SRAM found"
 }
+set lead_min [tcl::mathfunc::min {*}$leads]
+set lead_mean [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
 puts [format "memory_clocks: %d SRAMs at %s, lead min %.1f ps, mean %.1f ps, max %.1f ps (plan %s ps)" \
-  [llength $leads] $slow_corner [tcl::mathfunc::min {*}$leads] \
-  [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}] [tcl::mathfunc::max {*}$leads] $memory_clock_lead]
+  [llength $leads] $slow_corner $lead_min $lead_mean [tcl::mathfunc::max {*}$leads] $memory_clock_lead]
+
+# Pass when no SRAM is clocked after its launching registers and the mean
+# lead lies within memory_lead_spread of the plan's
+set memory_lead_spread 15
+if {$lead_min <= 0} {
+  puts "memory_clocks: FAIL an SRAM is clocked [format %.1f [expr {-$lead_min}]] ps after its launching registers"
+  exit 1
+}
+if {abs($lead_mean - $memory_clock_lead) > $memory_lead_spread} {
+  puts "memory_clocks: FAIL mean lead [format %.1f $lead_mean] ps is more than $memory_lead_spread ps from $memory_clock_lead ps"
+  exit 1
+}
+puts "memory_clocks: PASS"
