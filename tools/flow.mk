@@ -30,7 +30,7 @@ export FUNC_SDC := constraints/func.sdc
 export SHIFT_SDC := constraints/shift.sdc
 
 .PHONY: lib check-lib check-lib-fault synth floorplan place eqcheck early check-floorplan check-floorplan-fault \
-  check-flow-fault images ci-flow cts route eco finish gds views memory-clocks signoff FORCE
+  check-flow-fault images ci-flow cts route eco finish gds views memory-clocks memory-clocks-fault signoff FORCE
 FORCE:
 
 # Aged slow library
@@ -145,34 +145,36 @@ $(FLOW_BUILD)/route/5_route.odb: $(FLOW_BUILD)/route/inputs.sha
 	$(LOG_CHECK) $(@D)/route.log
 	grep "^route\|^stage" $(@D)/route.log
 
-# Last repairs of slow edges on the routed design, in two rounds: drivers
-# sized up first, then wires split where that was not enough. Each round
-# and the final timing run in sessions of their own, because the timer's
-# view of a design routed again in the same session is not to be trusted.
+# Last repairs on the routed design, in up to three rounds: slow edges
+# first (drivers sized up, then wires split), then hold, which a resized
+# clock buffer moves. Each round and the final timing run in sessions of
+# their own, because the timer's view of a design routed again in the same
+# session is not to be trusted.
+ECO_ROUNDS := 1 2 3
+
 eco: $(FLOW_BUILD)/eco/5_eco.odb
 
 $(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route/5_route.odb FORCE
-	@$(STAMP) $@ -s "$$($(LAYPNR) -version 2>&1 | head -1)" -s "threads $(ROUTE_THREADS)" \
+	@$(STAMP) $@ -s "$$($(LAYPNR) -version 2>&1 | head -1)" -s "threads $(ROUTE_THREADS)" -s "rounds $(ECO_ROUNDS)" \
 	  $(CORNER_SCRIPTS) flow/eco.tcl flow/report_routed.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/route/5_route.odb
 
 $(FLOW_BUILD)/eco/5_eco.odb: $(FLOW_BUILD)/eco/inputs.sha
 	mkdir -p $(@D)
-	STAGE_OUT=$(@D) ROUTED_DB=$(FLOW_BUILD)/route/5_route.odb ECO_ROUND=1 ECO_OUT=$(@D)/5_eco_1.odb \
-	  /usr/bin/time -f "stage eco round 1: %e s wall, %M KB" \
-	  $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/eco.tcl >$(@D)/eco_1.log 2>&1 \
-	  || (tail -30 $(@D)/eco_1.log; exit 1)
-	STAGE_OUT=$(@D) ROUTED_DB=$(@D)/5_eco_1.odb ECO_ROUND=2 ECO_OUT=$@ \
-	  /usr/bin/time -f "stage eco round 2: %e s wall, %M KB" \
-	  $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/eco.tcl >$(@D)/eco_2.log 2>&1 \
-	  || (tail -30 $(@D)/eco_2.log; exit 1)
-	STAGE_OUT=$(@D) REPORT_DB=$@ REPORT_LABEL=eco \
+	cp $(FLOW_BUILD)/route/5_route.odb $(@D)/5_eco_0.odb
+	for round in $(ECO_ROUNDS); do \
+	  STAGE_OUT=$(@D) ROUTED_DB=$(@D)/5_eco_$$((round - 1)).odb ECO_ROUND=$$round ECO_OUT=$(@D)/5_eco_$$round.odb \
+	    /usr/bin/time -f "stage eco round $$round: %e s wall, %M KB" \
+	    $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/eco.tcl >$(@D)/eco_$$round.log 2>&1 \
+	    || { tail -30 $(@D)/eco_$$round.log; exit 1; }; \
+	  $(LOG_CHECK) $(@D)/eco_$$round.log || exit 1; \
+	done
+	STAGE_OUT=$(@D) REPORT_DB=$(@D)/5_eco_$(lastword $(ECO_ROUNDS)).odb REPORT_LABEL=eco \
 	  /usr/bin/time -f "stage eco report: %e s wall, %M KB" \
 	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/report_routed.tcl >$(@D)/report.log 2>&1 \
 	  || (tail -30 $(@D)/report.log; exit 1)
-	$(LOG_CHECK) $(@D)/eco_1.log
-	$(LOG_CHECK) $(@D)/eco_2.log
 	$(LOG_CHECK) $(@D)/report.log
-	grep -h "^eco\|^stage" $(@D)/eco_1.log $(@D)/eco_2.log $(@D)/report.log
+	grep -h "^eco\|^stage" $(foreach round,$(ECO_ROUNDS),$(@D)/eco_$(round).log) $(@D)/report.log
+	cp $(@D)/5_eco_$(lastword $(ECO_ROUNDS)).odb $@
 
 # Fill, supplies and the final database, DEF and netlists
 finish: $(FLOW_BUILD)/finish/6_final.odb
@@ -254,19 +256,41 @@ memory-clocks: $(FLOW_BUILD)/finish/6_final.odb
 	$(LOG_CHECK) $(FLOW_BUILD)/finish/memory_clocks.log
 	grep "^memory_clocks" $(FLOW_BUILD)/finish/memory_clocks.log
 
-# Full sign-off of the routed block, then the project's own checks. It runs
-# alone: SIGNOFF_JOBS bounds its memory.
+# Show that it fails when the clock buffer of table a0 takes 150 ps
+memory-clocks-fault: $(FLOW_BUILD)/finish/6_final.odb
+	mkdir -p $(FLOW_BUILD)/fault
+	if STAGE_OUT=$(FLOW_BUILD)/fault REPORT_DB=$< REPORT_OUT=$(FLOW_BUILD)/fault/memory_clocks.txt \
+	  MEMORY_CLOCK_FAULT=u_selection.u_error_tables.u_table_a0.u_macro \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/memory_clocks.tcl >$(FLOW_BUILD)/fault/memory_clocks.log 2>&1; then \
+	  grep "^memory_clocks" $(FLOW_BUILD)/fault/memory_clocks.log; echo "$@: the check passed a late SRAM clock"; exit 1; fi
+	grep "^memory_clocks" $(FLOW_BUILD)/fault/memory_clocks.log
+	grep -q "memory_clocks: FAIL an SRAM is clocked" $(FLOW_BUILD)/fault/memory_clocks.log
+	echo "$@: the check failed on the late SRAM clock, as it must"
+
+# Full sign-off of the routed block, with the project's own checks and long
+# simulations beside it. The whole run writes the record of figures; a
+# release compares against it. SIGNOFF_JOBS bounds the sign-off's memory.
 SIGNOFF_JOBS ?= 3
+SIGNOFF_MODE ?= --record
 SIGNOFF_OUT := build/signoff/cdef_search
-OWN_CHECKS := check-vt check-utilisation check-trunks check-scan check-reset-x check-views
+RELEASE_OUT := build/signoff/release
+OWN_CHECKS := check-vt check-utilisation check-trunks check-scan check-reset-x check-views memory-clocks
+FULL_FRAME_TARGETS ?=
+
+.PHONY: signoff-run own-checks release
+
+signoff: gds views
+	$(MAKE) -k -j 2 signoff-run own-checks
 
 # The sign-off command has a line of its own, so that make -n only prints it.
-signoff: gds views
-	rm -f $(SIGNOFF_OUT).failed
-	$(SIGNOFF) run signoff/cdef_search.toml $(SIGNOFF_VARS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
-	  || touch $(SIGNOFF_OUT).failed
-	$(MAKE) -k $(OWN_CHECKS) || touch $(SIGNOFF_OUT).failed
-	test ! -f $(SIGNOFF_OUT).failed
+signoff-run:
+	$(SIGNOFF) run signoff/cdef_search.toml $(SIGNOFF_VARS) $(SIGNOFF_MODE) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+
+own-checks:
+	$(MAKE) -k $(OWN_CHECKS) $(FULL_FRAME_TARGETS)
+
+release: gds views
+	$(SIGNOFF) run signoff/cdef_search.toml $(SIGNOFF_VARS) --release --out $(RELEASE_OUT) -j $(SIGNOFF_JOBS)
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = FLOW_DIR=flow RTL_FILES="$(RTL_FILES)" $(LAYPNR) -threads 1 -exit flow/check_floorplan.tcl
