@@ -18,5 +18,15 @@ FULL_FRAME_TARGETS := full-frame
 $(FULL_FRAME_CASE)/expect.hex: tests/cases/make_full_frame.py model/make_cases.py model/cdef_model.py
 	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(PYTHON) tests/cases/make_full_frame.py --out $(FULL_FRAME_CASE)
 
+# Layout picture of the final DEF: standard cells shaded by class, SRAMs on top
+PICTURE_DEF ?= $(FLOW_BUILD)/finish/6_final.def
+.PHONY: picture
+picture: $(FLOW_BUILD)/gds/layout_cells.png
+
+$(FLOW_BUILD)/gds/layout_cells.png: flow/picture.py flow/settings.tcl $(PICTURE_DEF)
+	mkdir -p $(@D)
+	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(PYTHON_EXE) flow/picture.py --def $(PICTURE_DEF) --settings flow/settings.tcl \
+	  --platform $(FLOW_HOME)/platforms/asap7 --out $@
+
 # Own checks of the layout, where present
 -include tools/checks.mk
