@@ -700,7 +700,11 @@ rests on an SRAM view, is an estimate. A stage that begins at a macro
 read leaves about ``(962 - 240 - 30 - 30) / 1.05 = 630`` ps for logic
 (estimate). Every macro input needs 55 ps of hold, 50 ps plus the same
 10% (estimate). Each macro's clock pin is fed about 50 ps ahead of the
-registers that launch its inputs, so that hold costs few buffers. Each
+registers that launch its inputs, so that hold costs few buffers. The
+clock tree stage aims at 60 ps, because routing made the SRAM branches
+3 to 34 ps later than that stage's estimate in run ``route_3``. After
+routing every lead must be above zero and their mean within 15 ps of
+50 ps. Each
 of the 256 write-bus nets is padded once at its driver, ahead of its
 fan-out to 16 macros.
 
