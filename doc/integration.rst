@@ -10,10 +10,10 @@ document gives what is seen at the ports and registers, and the
 specification gives the design and its physical plan. These notes give
 what you need to place, connect, time and test the two instances.
 
-The figures below come from the layout ``route_3`` (the ``route_3``
-build) and from its sign-off run ``signoff_6``. They will be updated from
-the final layout. Figures that rest on the SRAM abstracts are estimates,
-as the last section explains.
+The figures below come from the final layout ``route_10`` and its
+sign-off run ``signoff_7``, unless a figure names another run. Figures
+that rest on the SRAM abstracts are estimates, as the last section
+explains.
 
 Hand-off views
 --------------
@@ -67,9 +67,10 @@ transition of 0 ps and the 10 fF load. It allows 10 ps between the two.
 Setup and hold at the inputs agree within 0.1 ps. The clock-to-output
 arcs leave out the 5% derate (see Ports and budgets), so the check
 divides the layout's arrival by the derate first. What remains is up to
-4.4 ps on the ``route_3`` views and was not traced further. The model's
-loads of 5.76 and 46.08 fF on either side of the 10 fF load are the
-likely source. The tolerance of 10 ps is about twice that, and a fifth of
+4.4 ps on the ``route_3`` views and 5.9 ps (``scan_out[3]``) on the
+``route_10`` views, and was not traced further. The model's loads of
+5.76 and 46.08 fF on either side of the 10 fF load are the likely
+source. The tolerance of 10 ps leaves room for that, and is a fifth of
 the 50 ps by which the check's fault target moves an arc.
 
 Placement and supply
@@ -148,7 +149,7 @@ south-edge pin and drives its own tree inside the block. You balance
 ``clk`` and ``ring_clk`` to each instance from the insertion delay in its
 Liberty model. The table gives the earliest and latest arrival at the
 block's registers for a rising clock with a transition of 0 ps at the
-pin, from the Liberty views of the ``route_3`` build.
+pin, from the Liberty views of ``route_10``.
 
 .. list-table::
    :header-rows: 1
@@ -159,20 +160,20 @@ pin, from the Liberty views of the ``route_3`` build.
      - ``ring_clk`` min (ps)
      - ``ring_clk`` max (ps)
    * - ``SS_aged``
-     - 357.2
-     - 479.6
-     - 98.8
-     - 107.7
+     - 340.5
+     - 468.8
+     - 98.4
+     - 107.4
    * - ``TT``
-     - 255.3
-     - 337.0
-     - 69.1
-     - 77.2
+     - 245.7
+     - 329.4
+     - 68.8
+     - 77.0
    * - ``FF``
-     - 211.2
-     - 275.1
-     - 56.1
-     - 64.0
+     - 204.8
+     - 269.4
+     - 55.8
+     - 63.8
 
 At ``SS_aged`` both delays grow by about 20 ps at a pin transition of
 90 ps. Keep the transition at both
@@ -287,9 +288,9 @@ handshakes see the reset only at rising edges of their clock.
        and two retiming flops each, on ``clk``
      - Second ``clk`` edge after the fall
      - Fourth ``clk`` edge after the rise
-     - Input readies within 40 ns (70 ns if a copy handshake was under
-       way at the reset), once the ring holds a committed set with enable
-       set
+     - Input readies within 42.5 ns (74.4 ns if a copy handshake was
+       under way at the reset), once the ring holds a committed set with
+       enable set
    * - ``ring_rst_n``
      - ``u_ring_reset``, one stage and two retiming flops, on
        ``ring_clk``
@@ -372,7 +373,7 @@ both clocks at 100 MHz, and capture with ``scan_en`` low and
    * - Chains
      - Ports
      - Clock
-     - Flops per chain (``route_3``)
+     - Flops per chain (placement of ``route_3`` and ``route_10``)
    * - 0 to 15
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk``
