@@ -75,8 +75,74 @@ in mode ``func``. Placed runs use ideal clocks.
      - 0 (sign-off DRC passes)
      - 59.7% of 119,151 um2
 
-``lanes.rst`` records how ``LANES`` was set. The ``signoff_*.txt`` files
+   * - ``route_4``
+     - 6c18471
+     - ECO (stopped on a slow clock gate output)
+     - +6.3 (route)
+     - 0
+     - +8.4 at ``FF`` (route)
+     - 0
+     - 0
+     - not finished
+   * - ``route_5``
+     - 6c18471
+     - global route (stops on overflow)
+     - not routed
+     - not routed
+     - not routed
+     - 1 gcell
+     - not routed
+     - not finished
+   * - ``route_6``
+     - 6c18471
+     - detailed route, stopped by hand
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - not reported
+     - not finished
+   * - ``route_7``
+     - 6c18471
+     - ECO, stopped by hand
+     - +8.3 (route)
+     - 0
+     - +11.0 at ``FF`` (route)
+     - 0
+     - 0
+     - not finished
+   * - ``route_8``
+     - 6c18471
+     - ECO on ``route_3``'s routing, fill, GDS
+     - +13.5
+     - 0
+     - +10.9 at ``FF``
+     - 0
+     - 0
+     - not measured
+   * - ``route_9``
+     - 6c18471
+     - global route (stops on overflow)
+     - not routed
+     - not routed
+     - not routed
+     - 1 gcell
+     - not routed
+     - not finished
+   * - ``route_10``
+     - 6c18471
+     - detailed route, ECO, fill, GDS; whole sign-off ``signoff_7``
+     - +30.2 (+33.4 by sign-off)
+     - 0
+     - +12.7 at ``FF`` (+11.3 by sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - 60.49% of 119,151 um2
+
+``route_10.rst`` records ``route_4`` to ``route_10``. ``lanes.rst``
+records how ``LANES`` was set. The ``signoff_*.txt`` files
 hold short excerpts of the sign-off reports of the routed layout, and
 ``function_7.txt`` the function checks after the tests against surviving
-mutants. ``signoff.csv`` holds the figures of ``signoff_6``, which the
-sign-off run's record check compares.
+mutants. ``signoff.csv`` holds the figures of ``signoff_7``, which the
+sign-off run's record check compares. ``sim_1.rst`` records the directed
+reset runs, the full frame and the 16-lane workload.

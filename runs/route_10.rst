@@ -153,8 +153,8 @@ scene:
      - 99.96% (7.1 um in 7 nets)
      - 99.98% (4.0 um in 4 nets, 17,007 um of trunk)
    * - SRAM clock lead at ``SS_aged`` (``make memory-clocks``)
-     - -21.2 to 56.5 ps, mean 35.4 ps
-     - 31.4 to 73.4 ps, mean 51.9 ps before the ECO
+     - -21.2 to 56.5 ps, mean 35.4 ps (fails)
+     - 31.4 to 73.4 ps, mean 52.1 ps (passes; 51.9 ps before the ECO)
    * - Overflow, router violations
      - 0, 0
      - 0, 0 (0 in the ECO)
@@ -169,6 +169,36 @@ that the tree stage leaves in place by design, and the last two from the
 router's choice of layer for a step. Three attempts (``route_4``,
 ``route_7``, ``route_10``) did not reach 100%, so the row stays in
 ``signoff/pending`` with this figure.
+
+Sign-off
+--------
+
+The whole sign-off run ``signoff_7`` (runs/signoff_7.txt) gave SIGNOFF
+PASS on ``route_10``. Setup / hold WNS in ps, TNS 0 everywhere, against
+``signoff_6`` on ``route_3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - ``signoff_6`` (``route_3``)
+     - ``signoff_7`` (``route_10``)
+   * - ``func`` ``SS_aged`` / ``TT`` / ``FF``
+     - +18.8 / +176.6 / +236.1, hold +15.8 / +4.9 / +0.8
+     - +33.4 / +176.6 / +239.1, hold +37.2 / +19.2 / +11.3
+   * - ``shift`` ``SS_aged`` / ``TT`` / ``FF``
+     - +306.8 / +533.0 / +633.7, hold +15.8 / +4.9 / +0.8
+     - +315.9 / +537.1 / +636.6, hold +37.2 / +19.2 / +11.3
+
+The worst hold at ``FF`` now ends at ``wd_in[39]`` of input buffer
+``ram1`` (an SRAM path, so an estimate), and the worst setup at
+``SS_aged`` at the source port's ready register. Clock skew 59.9 ps (was
+65.6), port skew 18.0 ps against 48.1 (was 25.2), IR drop VDD 1.62% and
+VSS 1.96% (estimates), 195.1 mW at ``TT`` (an estimate), cell area
+20,520 um2 (20,279 before, the ECO's hold buffers). The own checks beside
+it all pass but the trunk share. ``memory-clocks-fault`` fails on
+``route_10`` as it must (table ``a0`` clocked 65.2 ps late with 150 ps on
+its buffer).
 
 Not run on these layouts: sign-off on any but ``route_10``, and the own
 checks on ``route_4`` to ``route_9``.
