@@ -126,16 +126,16 @@ straps and of the block itself add, so the SoC has what the block leaves.
 
    * - Rail
      - Limit
-     - Block, ``signoff_6`` (estimate)
+     - Block, ``signoff_7`` (estimate)
      - Left for the SoC's grid
    * - ``VDD``
      - 2.5% (17.5 mV)
-     - 1.57% (11.0 mV)
-     - 0.93% (6.5 mV)
+     - 1.62% (11.3 mV)
+     - 0.88% (6.2 mV)
    * - ``VSS``
      - 2.5% (17.5 mV)
-     - 1.98% (13.9 mV)
-     - 0.52% (3.6 mV)
+     - 1.96% (13.8 mV)
+     - 0.54% (3.7 mV)
 
 Signals inside the block use M1 to M7 and its clock trunks M6 and M7. M8
 and M9 carry only its supply grid. The LEF obstructs M1 to M8 over the
@@ -395,8 +395,8 @@ the block buffers it internally.
 Power
 -----
 
-One instance draws 194.9 mW at ``TT`` on the sign-off workload in
-``signoff_6`` (an estimate), so the two draw about 390 mW. The figure includes every
+One instance draws 195.1 mW at ``TT`` on the sign-off workload in
+``signoff_7`` (an estimate), so the two draw about 390 mW. The figure includes every
 SRAM at its assumed full-access power (5 mW for each of the sixteen
 256x256, 3 mW for each of the four 256x128 and 1.5 mW for each of the two
 256x32 macros). The activity comes from a simulation without cell
@@ -439,5 +439,5 @@ figure that rests on them is an estimate:
 - the power of an instance,
 - the macro area.
 
-The DRC and LVS of ``signoff_6`` took the SRAMs as black boxes with their
+The DRC and LVS of ``signoff_7`` took the SRAMs as black boxes with their
 LEF pins, so the merged GDS must be checked again at the SoC.
