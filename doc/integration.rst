@@ -355,9 +355,10 @@ after the packet has passed both instances. With a common ``ring_rst_n``
 the quiet time after a reset applies to the whole chain, and a node in
 reset passes no bytes to the nodes behind it.
 
-Time the wires between the instances from the Liberty models. At
-``SS_aged`` the ring outputs switch about 0.34 ns after the ``ring_clk``
-edge at the pin (``route_3`` build), far inside the 10 ns period.
+Time the wires between the instances from the Liberty models. In the
+``SS_aged`` model of ``route_10`` the ring outputs switch 0.22 to 0.49 ns
+after the ``ring_clk`` edge at the pin, over the model's tables of clock
+slew and output load, far inside the 10 ns period.
 
 Scan
 ----
