@@ -212,7 +212,7 @@ $(FLOW_BUILD)/gds/cdef_search.gds: $(FLOW_BUILD)/gds/inputs.sha
 VIEW_CORNERS := SS_aged TT FF
 
 views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/views/cdef_search_$(corner).lib) $(FLOW_BUILD)/views/cdef_search.lef \
-  $(FLOW_BUILD)/views/port_timing_SS_aged.txt
+  $(FLOW_BUILD)/views/port_timing_SS_aged.txt $(FLOW_BUILD)/gds/cdef_search.gds
 
 $(FLOW_BUILD)/views/inputs.sha: $(FLOW_BUILD)/finish/6_final.odb FORCE
 	@$(STAMP) $@ -s "$$($(LAYPNR) -version 2>&1 | head -1)" \
