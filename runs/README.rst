@@ -131,7 +131,8 @@ in mode ``func``. Placed runs use ideal clocks.
      - not finished
    * - ``route_10``
      - 6c18471
-     - detailed route, ECO, fill, GDS; whole sign-off ``signoff_7``
+     - detailed route, ECO, fill, GDS; whole sign-off ``signoff_7``,
+       ``signoff_8``, releases ``release_1`` and ``release_2``
      - +30.2 (+33.4 by sign-off)
      - 0
      - +12.7 at ``FF`` (+11.3 by sign-off)
@@ -144,5 +145,7 @@ records how ``LANES`` was set. The ``signoff_*.txt`` files
 hold short excerpts of the sign-off reports of the routed layout, and
 ``function_7.txt`` the function checks after the tests against surviving
 mutants. ``signoff.csv`` holds the figures of ``signoff_7``, which the
-sign-off run's record check compares. ``sim_1.rst`` records the directed
+sign-off run's record check compares. ``signoff_8`` and the release runs
+``release_1`` (stopped when memory ran out) and ``release_2`` ran on a
+clean checkout of the release commit. ``sim_1.rst`` records the directed
 reset runs, the full frame and the 16-lane workload.
