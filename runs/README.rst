@@ -146,6 +146,7 @@ hold short excerpts of the sign-off reports of the routed layout, and
 ``function_7.txt`` the function checks after the tests against surviving
 mutants. ``signoff.csv`` holds the figures of ``signoff_7``, which the
 sign-off run's record check compares. ``signoff_8`` and the release runs
-``release_1`` (stopped when memory ran out) and ``release_2`` ran on a
-clean checkout of the release commit. ``sim_1.rst`` records the directed
+``release_1`` (stopped when memory ran out) and ``release_2`` (not
+ended when its record was written) ran on a clean checkout of commit
+68e5668. ``sim_1.rst`` records the directed
 reset runs, the full frame and the 16-lane workload.
