@@ -277,7 +277,7 @@ RELEASE_OUT := build/signoff/release
 OWN_CHECKS := check-vt check-utilisation check-trunks check-scan check-reset-x check-views memory-clocks
 FULL_FRAME_TARGETS ?=
 
-.PHONY: signoff-run own-checks release
+.PHONY: signoff-run own-checks release ir-shift25
 
 signoff: gds views
 	$(MAKE) -k -j 2 signoff-run own-checks
@@ -338,6 +338,17 @@ $(FLOW_BUILD)/eqcheck/pass: $(FLOW_BUILD)/eqcheck/inputs.sha
 	  LIBS="$(abspath $(AGED_LIBS)) $(MEMORY_LIBS)" PYTHON=$(PYTHON) \
 	  /usr/bin/time -f "stage eqcheck: %e s wall, %M KB" sh tools/eqcheck.sh
 	touch $@
+
+# Static IR drop with the SoC's bumps for an instance moved by 25 um in x
+# from the analysed placement grid: the sign-off's power and IR checks on a
+# variant of the configuration whose feed points signoff/shift_bumps.py
+# draws from the final DEF by the rule of the analysed grid.
+IR_SHIFT_OUT := build/signoff/ir_shift25
+ir-shift25: gds
+	mkdir -p build/signoff
+	$(PYTHON) signoff/shift_bumps.py --def $(FLOW_BUILD)/finish/6_final.def --config signoff/cdef_search.toml \
+	  --dx 25 --out build/signoff/cdef_search_shift25.toml
+	$(SIGNOFF) run build/signoff/cdef_search_shift25.toml $(SIGNOFF_VARS) --only ir --out $(IR_SHIFT_OUT) -j $(SIGNOFF_JOBS)
 
 # Early sign-off of the constraints and taps on the placed design
 early: $(FLOW_BUILD)/place/3_place.odb
