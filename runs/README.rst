@@ -132,7 +132,7 @@ in mode ``func``. Placed runs use ideal clocks.
    * - ``route_10``
      - 6c18471
      - detailed route, ECO, fill, GDS; whole sign-off ``signoff_7``,
-       ``signoff_8``, releases ``release_1`` and ``release_2``
+       ``signoff_8``, releases ``release_1`` to ``release_3``
      - +30.2 (+33.4 by sign-off)
      - 0
      - +12.7 at ``FF`` (+11.3 by sign-off)
@@ -146,7 +146,8 @@ hold short excerpts of the sign-off reports of the routed layout, and
 ``function_7.txt`` the function checks after the tests against surviving
 mutants. ``signoff.csv`` holds the figures of ``signoff_7``, which the
 sign-off run's record check compares. ``signoff_8`` and the release runs
-``release_1`` (stopped when memory ran out) and ``release_2`` (not
-ended when its record was written) ran on a clean checkout of commit
-68e5668. ``sim_1.rst`` records the directed
+``release_1`` (stopped when memory ran out), ``release_2`` (stopped
+unfinished) and ``release_3`` ran on a clean checkout of commit
+68e5668. ``release_3`` gave SIGNOFF PASS with ``--release``, and its
+commit is tagged ``v1.0``. ``sim_1.rst`` records the directed
 reset runs, the full frame and the 16-lane workload.
