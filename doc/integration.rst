@@ -111,8 +111,11 @@ allowed orientations and origins are:
 m and n are any integers. The other orientations are not allowed. ``FN``
 and ``S`` put the ``VSS`` bumps on other straps than those analysed, and
 the rotations turn the straps across the bump columns. An instance moved
-by 25 um in x still finds a strap under every bump, but only six bump
-columns instead of seven, which has not been analysed. The origin must
+by 25 um in x (origin x = Xv - 43.75 + 50m um, in either orientation)
+still finds a strap under every bump, but ``VDD`` then has six bump
+columns instead of seven. Its drop rises to 2.33%, which leaves the SoC
+1.2 mV (table below), so use that position only where the SoC's grid is
+shown to drop less between the bump and the strap. The origin must
 also lie on the SoC's own placement grid for macros, so choose the bump
 grid with both in view. The bump pitch of 50 um must be confirmed by the
 SoC. Any other pitch needs a new grid and a new analysis of the block.
@@ -128,14 +131,23 @@ straps and of the block itself add, so the SoC has what the block leaves.
      - Limit
      - Block, ``signoff_7`` (estimate)
      - Left for the SoC's grid
+     - Moved 25 um in x, ``ir_shift25`` (estimate)
+     - Left for the SoC's grid when moved
    * - ``VDD``
      - 2.5% (17.5 mV)
      - 1.62% (11.3 mV)
      - 0.88% (6.2 mV)
+     - 2.33% (16.3 mV)
+     - 0.17% (1.2 mV)
    * - ``VSS``
      - 2.5% (17.5 mV)
      - 1.96% (13.8 mV)
      - 0.54% (3.7 mV)
+     - 2.00% (14.0 mV)
+     - 0.50% (3.5 mV)
+
+With the instance moved, the worst ``VDD`` drop lies at the west edge
+(x = 0.2 um), 43.75 um from the nearest bump column instead of 18.75 um.
 
 Signals inside the block use M1 to M7 and its clock trunks M6 and M7. M8
 and M9 carry only its supply grid. The LEF obstructs M1 to M8 over the

@@ -149,5 +149,7 @@ sign-off run's record check compares. ``signoff_8`` and the release runs
 ``release_1`` (stopped when memory ran out), ``release_2`` (stopped
 unfinished) and ``release_3`` ran on a clean checkout of commit
 68e5668. ``release_3`` gave SIGNOFF PASS with ``--release``, and its
-commit is tagged ``v1.0``. ``sim_1.rst`` records the directed
+commit is tagged ``v1.0``. ``ir_shift25.txt`` holds the IR drop of ``route_10`` with the bumps of an
+instance moved by 25 um in x (both rails within 2.5%, ``VDD`` at
+2.33%). ``sim_1.rst`` records the directed
 reset runs, the full frame and the 16-lane workload.
