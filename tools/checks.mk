@@ -13,16 +13,19 @@ CELL_LEFS := $(foreach flavour,L SL R,$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_22
 MEMORY_LEFS := $(foreach memory,fakeram7_256x256 fakeram_256x128 fakeram7_256x32,$(KIT_LEF)/$(memory).lef)
 MEMORY_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv tb/models/fakeram7_256x32.sv
 
-VT_INPUT ?= build/flow/finish/6_final.def
+# The layout judged by default is release 1.1's, the trunk-layer ECO;
+# signoff-v1.0 gives release 1.0's files instead
+CHECKED_LAYOUT ?= build/flow/trunk_eco
+VT_INPUT ?= $(CHECKED_LAYOUT)/6_final.def
 UTILISATION_DEF ?= build/flow/place/3_place.def
 UTILISATION_LEFS ?= $(CELL_LEFS) $(MEMORY_LEFS)
-TRUNK_INPUT ?= build/flow/finish/6_final.def
+TRUNK_INPUT ?= $(CHECKED_LAYOUT)/6_final.def
 TRUNK_LEFS ?= $(KIT_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MEMORY_LEFS)
-SCAN_NETLIST ?= build/flow/finish/6_final_logic.v
+SCAN_NETLIST ?= $(CHECKED_LAYOUT)/6_final_logic.v
 SCAN_STITCH_LOG ?= build/flow/place/place.log
 RESET_X_LIST ?= rtl/files.f
 RESET_X_SEED ?= 1
-VIEWS_DIR ?= build/flow/views
+VIEWS_DIR ?= $(CHECKED_LAYOUT)/views
 VIEWS_TOLERANCE_PS ?= 10
 
 INPUT_CHECK = @test -f $(1) || { echo "$@: FAIL input $(1) is missing"; exit 1; }

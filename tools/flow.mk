@@ -192,72 +192,124 @@ $(FLOW_BUILD)/finish/6_final.odb: $(FLOW_BUILD)/finish/inputs.sha
 	$(LOG_CHECK) $(@D)/finish.log
 	grep "^finish\|^stage" $(@D)/finish.log
 
-# GDS merge and the layout picture
-PYTHON_EXE ?= python3
+# Trunk-layer ECO of release 1.1 on the released final layout of release
+# 1.0 (route_10): the four clock trunk nets left off M6 and M7 are routed
+# again with every other net's wiring and every cell held. The stage then
+# times both modes at all three corners on the released layout and on its
+# own, and lists what changed against the released layout.
+TRUNK_ECO := $(FLOW_BUILD)/trunk_eco
 
-gds: $(FLOW_BUILD)/gds/cdef_search.gds
+.PHONY: trunk-eco
+trunk-eco: $(TRUNK_ECO)/6_final.odb
 
-$(FLOW_BUILD)/gds/inputs.sha: $(FLOW_BUILD)/finish/6_final.odb FORCE
-	@$(STAMP) $@ -s "$$($(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)' 2>&1)" \
-	  flow/gds.py flow/settings.tcl $(FLOW_BUILD)/finish/6_final.def
+$(TRUNK_ECO)/inputs.sha: $(FLOW_BUILD)/finish/6_final.odb FORCE
+	@$(STAMP) $@ -s "$$($(LAYPNR) -version 2>&1 | head -1)" -s "threads $(ROUTE_THREADS)" \
+	  $(CORNER_SCRIPTS) flow/trunk_eco.tcl flow/report_routed.tcl flow/compare_layouts.py \
+	  $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/finish/6_final.odb $(FLOW_BUILD)/finish/6_final.def
 
-$(FLOW_BUILD)/gds/cdef_search.gds: $(FLOW_BUILD)/gds/inputs.sha
+$(TRUNK_ECO)/6_final.odb: $(TRUNK_ECO)/inputs.sha
 	mkdir -p $(@D)
-	/usr/bin/time -f "stage gds: %e s wall, %M KB" $(PYTHON_EXE) flow/gds.py --def $(FLOW_BUILD)/finish/6_final.def \
-	  --settings flow/settings.tcl --platform $(FLOW_HOME)/platforms/asap7 --out $@ --png $(@D)/layout.png \
-	  >$(@D)/gds.log 2>&1 || (tail -30 $(@D)/gds.log; exit 1)
-	grep "^gds\|^stage" $(@D)/gds.log
+	rm -f $@
+	STAGE_OUT=$(@D) FINAL_DB=$(FLOW_BUILD)/finish/6_final.odb FINAL_DEF=$(FLOW_BUILD)/finish/6_final.def \
+	  /usr/bin/time -f "stage trunk eco: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/trunk_eco.tcl >$(@D)/trunk_eco.log 2>&1 \
+	  || (tail -30 $(@D)/trunk_eco.log; rm -f $@; exit 1)
+	$(LOG_CHECK) $(@D)/trunk_eco.log
+	for label in released trunk_eco; do \
+	  db=$$(test $$label = released && echo $(FLOW_BUILD)/finish/6_final.odb || echo $@); \
+	  STAGE_OUT=$(@D) REPORT_DB=$$db REPORT_LABEL=$$label \
+	    /usr/bin/time -f "stage trunk eco report $$label: %e s wall, %M KB" \
+	    $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/report_routed.tcl >$(@D)/report_$$label.log 2>&1 \
+	    || { tail -30 $(@D)/report_$$label.log; rm -f $@; exit 1; }; \
+	  $(LOG_CHECK) $(@D)/report_$$label.log || { rm -f $@; exit 1; }; \
+	done
+	$(PYTHON) flow/compare_layouts.py $(FLOW_BUILD)/finish/6_final.def $(@D)/6_final.def >$(@D)/compare.txt \
+	  || (cat $(@D)/compare.txt; rm -f $@; exit 1)
+	grep -h "^trunk_eco\|^stage" $(@D)/trunk_eco.log
+	grep -h "^released:\|^trunk_eco:\|^stage" $(@D)/report_released.log $(@D)/report_trunk_eco.log
+	cat $(@D)/compare.txt
 
-# Hand-off views, each timing corner in a session of its own
+# GDS merge, the layout picture and the hand-off views of a final layout:
+# $(1) the folder of its database, $(2) the folder of the GDS, $(3) the
+# folder of the views. Each timing corner's views come from a session of
+# their own.
+PYTHON_EXE ?= python3
 VIEW_CORNERS := SS_aged TT FF
 
-views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/views/cdef_search_$(corner).lib) $(FLOW_BUILD)/views/cdef_search.lef \
-  $(FLOW_BUILD)/views/port_timing_SS_aged.txt $(FLOW_BUILD)/gds/cdef_search.gds
+define LAYOUT_VIEWS
+$(2)/inputs.sha: $(1)/6_final.odb FORCE
+	@$$(STAMP) $$@ -s "$$$$($$(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)' 2>&1)" \
+	  flow/gds.py flow/settings.tcl $(1)/6_final.def
 
-$(FLOW_BUILD)/views/inputs.sha: $(FLOW_BUILD)/finish/6_final.odb FORCE
-	@$(STAMP) $@ -s "$$($(LAYPNR) -version 2>&1 | head -1)" \
-	  $(CORNER_SCRIPTS) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/finish/6_final.odb
+$(2)/cdef_search.gds: $(2)/inputs.sha
+	mkdir -p $$(@D)
+	/usr/bin/time -f "stage gds: %e s wall, %M KB" $$(PYTHON_EXE) flow/gds.py --def $(1)/6_final.def \
+	  --settings flow/settings.tcl --platform $$(FLOW_HOME)/platforms/asap7 --out $$@ --png $$(@D)/layout.png \
+	  >$$(@D)/gds.log 2>&1 || (tail -30 $$(@D)/gds.log; exit 1)
+	grep "^gds\|^stage" $$(@D)/gds.log
+
+$(3)/inputs.sha: $(1)/6_final.odb FORCE
+	@$$(STAMP) $$@ -s "$$$$($$(LAYPNR) -version 2>&1 | head -1)" \
+	  $$(CORNER_SCRIPTS) flow/views.tcl $$(FUNC_SDC) $$(SHIFT_SDC) $(1)/6_final.odb
 
 # The models are written from an SDC without its driving cells, whose delay
 # would otherwise be counted into every arc of the clock port
-$(FLOW_BUILD)/views/func_undriven.sdc: $(FLOW_BUILD)/views/inputs.sha
-	mkdir -p $(@D)
-	grep -v "^set_driving_cell" $(FUNC_SDC) >$@
+$(3)/func_undriven.sdc: $(3)/inputs.sha
+	mkdir -p $$(@D)
+	grep -v "^set_driving_cell" $$(FUNC_SDC) >$$@
 
 # The SoC's abstract: supply pins on M9 only, the block closed on M1 to M8
-$(FLOW_BUILD)/views/cdef_search.lef: $(FLOW_BUILD)/views/cdef_search_SS_aged.lib flow/abstract_lef.py
-	$(PYTHON) flow/abstract_lef.py $(@D)/cdef_search_abstract.lef $@
+$(3)/cdef_search.lef: $(3)/cdef_search_SS_aged.lib flow/abstract_lef.py
+	$$(PYTHON) flow/abstract_lef.py $$(@D)/cdef_search_abstract.lef $$@
 
-$(FLOW_BUILD)/views/cdef_search_%.lib: $(FLOW_BUILD)/views/func_undriven.sdc
-	STAGE_OUT=$(@D) FINAL_DB=$(FLOW_BUILD)/finish/6_final.odb VIEW_CORNER=$* VIEW_SDC=$< \
-	  /usr/bin/time -f "stage views $*: %e s wall, %M KB" \
-	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl >$(@D)/views_$*.log 2>&1 \
-	  || (tail -30 $(@D)/views_$*.log; exit 1)
-	$(LOG_CHECK) $(@D)/views_$*.log
-	grep "^views\|^stage" $(@D)/views_$*.log
+$(3)/cdef_search_%.lib: $(3)/func_undriven.sdc
+	STAGE_OUT=$$(@D) FINAL_DB=$(1)/6_final.odb VIEW_CORNER=$$* VIEW_SDC=$$< \
+	  /usr/bin/time -f "stage views $$*: %e s wall, %M KB" \
+	  $$(LAYPNR) -threads $$(FLOW_THREADS) -exit flow/views.tcl >$$(@D)/views_$$*.log 2>&1 \
+	  || (tail -30 $$(@D)/views_$$*.log; exit 1)
+	$$(LOG_CHECK) $$(@D)/views_$$*.log
+	grep "^views\|^stage" $$(@D)/views_$$*.log
 
 # Port timing of the final layout at the slow corner, from the SDC and SPEF
 # of the slow model, for the view check
-$(FLOW_BUILD)/views/port_timing_SS_aged.txt: $(FLOW_BUILD)/views/cdef_search_SS_aged.lib flow/port_timing.tcl
-	STAGE_OUT=$(@D) FINAL_DB=$(FLOW_BUILD)/finish/6_final.odb VIEW_CORNER=SS_aged \
-	  VIEW_SDC=$(FLOW_BUILD)/views/func_undriven.sdc VIEW_SPEF=$(@D)/cdef_search_SS_aged.spef REPORT_OUT=$@ \
+$(3)/port_timing_SS_aged.txt: $(3)/cdef_search_SS_aged.lib flow/port_timing.tcl
+	STAGE_OUT=$$(@D) FINAL_DB=$(1)/6_final.odb VIEW_CORNER=SS_aged \
+	  VIEW_SDC=$(3)/func_undriven.sdc VIEW_SPEF=$$(@D)/cdef_search_SS_aged.spef REPORT_OUT=$$@ \
 	  /usr/bin/time -f "stage port timing: %e s wall, %M KB" \
-	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/port_timing.tcl >$(@D)/port_timing.log 2>&1 \
-	  || (rm -f $@; tail -30 $(@D)/port_timing.log; exit 1)
-	$(LOG_CHECK) $(@D)/port_timing.log
-	grep "^port_timing\|^stage" $(@D)/port_timing.log
+	  $$(LAYPNR) -threads $$(FLOW_THREADS) -exit flow/port_timing.tcl >$$(@D)/port_timing.log 2>&1 \
+	  || (rm -f $$@; tail -30 $$(@D)/port_timing.log; exit 1)
+	$$(LOG_CHECK) $$(@D)/port_timing.log
+	grep "^port_timing\|^stage" $$(@D)/port_timing.log
+endef
 
-# Clock lead of each SRAM over its launching registers on the final layout
-memory-clocks: $(FLOW_BUILD)/finish/6_final.odb
-	STAGE_OUT=$(FLOW_BUILD)/finish REPORT_DB=$< REPORT_OUT=$(FLOW_BUILD)/finish/memory_clocks.txt \
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(1)/cdef_search_$(corner).lib) $(1)/cdef_search.lef \
+  $(1)/port_timing_SS_aged.txt
+
+# Release 1.0's layout (route_10): gds and views
+$(eval $(call LAYOUT_VIEWS,$(FLOW_BUILD)/finish,$(FLOW_BUILD)/gds,$(FLOW_BUILD)/views))
+gds: $(FLOW_BUILD)/gds/cdef_search.gds
+views: $(call VIEW_FILES,$(FLOW_BUILD)/views) $(FLOW_BUILD)/gds/cdef_search.gds
+
+# Release 1.1's layout, the trunk-layer ECO: eco-gds and eco-views
+$(eval $(call LAYOUT_VIEWS,$(TRUNK_ECO),$(TRUNK_ECO)/gds,$(TRUNK_ECO)/views))
+.PHONY: eco-gds eco-views
+eco-gds: $(TRUNK_ECO)/gds/cdef_search.gds
+eco-views: $(call VIEW_FILES,$(TRUNK_ECO)/views) $(TRUNK_ECO)/gds/cdef_search.gds
+
+# Clock lead of each SRAM over its launching registers on a final layout,
+# by default release 1.1's
+MEMORY_CLOCKS_DIR ?= $(TRUNK_ECO)
+
+memory-clocks: $(MEMORY_CLOCKS_DIR)/6_final.odb
+	STAGE_OUT=$(MEMORY_CLOCKS_DIR) REPORT_DB=$< REPORT_OUT=$(MEMORY_CLOCKS_DIR)/memory_clocks.txt \
 	  /usr/bin/time -f "memory-clocks: %e s wall, %M KB" \
-	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/memory_clocks.tcl >$(FLOW_BUILD)/finish/memory_clocks.log 2>&1 \
-	  || (tail -30 $(FLOW_BUILD)/finish/memory_clocks.log; exit 1)
-	$(LOG_CHECK) $(FLOW_BUILD)/finish/memory_clocks.log
-	grep "^memory_clocks" $(FLOW_BUILD)/finish/memory_clocks.log
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/memory_clocks.tcl >$(MEMORY_CLOCKS_DIR)/memory_clocks.log 2>&1 \
+	  || (tail -30 $(MEMORY_CLOCKS_DIR)/memory_clocks.log; exit 1)
+	$(LOG_CHECK) $(MEMORY_CLOCKS_DIR)/memory_clocks.log
+	grep "^memory_clocks" $(MEMORY_CLOCKS_DIR)/memory_clocks.log
 
 # Show that it fails when the clock buffer of table a0 takes 150 ps
-memory-clocks-fault: $(FLOW_BUILD)/finish/6_final.odb
+memory-clocks-fault: $(MEMORY_CLOCKS_DIR)/6_final.odb
 	mkdir -p $(FLOW_BUILD)/fault
 	if STAGE_OUT=$(FLOW_BUILD)/fault REPORT_DB=$< REPORT_OUT=$(FLOW_BUILD)/fault/memory_clocks.txt \
 	  MEMORY_CLOCK_FAULT=u_selection.u_error_tables.u_table_a0.u_macro \
@@ -270,27 +322,39 @@ memory-clocks-fault: $(FLOW_BUILD)/finish/6_final.odb
 # Full sign-off of the routed block, with the project's own checks and long
 # simulations beside it. The whole run writes the record of figures; a
 # release compares against it. SIGNOFF_JOBS bounds the sign-off's memory.
+# signoff and release judge release 1.1 (the trunk-layer ECO), whose
+# configuration also holds the ECO to its start; signoff-v1.0 and
+# release-v1.0 judge release 1.0's layout with its own configuration.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_MODE ?= --record
-SIGNOFF_OUT := build/signoff/cdef_search
-RELEASE_OUT := build/signoff/release
+SIGNOFF_CONFIG ?= signoff/cdef_search_eco.toml
+SIGNOFF_OUT ?= build/signoff/cdef_search_eco
+RELEASE_OUT ?= build/signoff/release
 OWN_CHECKS := check-vt check-utilisation check-trunks check-scan check-reset-x check-views memory-clocks
 FULL_FRAME_TARGETS ?=
+V10_CHECK_VARS := CHECKED_LAYOUT=$(FLOW_BUILD)/finish VIEWS_DIR=$(FLOW_BUILD)/views MEMORY_CLOCKS_DIR=$(FLOW_BUILD)/finish
+V10_VARS := SIGNOFF_CONFIG=signoff/cdef_search.toml SIGNOFF_OUT=build/signoff/cdef_search $(V10_CHECK_VARS)
 
-.PHONY: signoff-run own-checks release ir-shift25
+.PHONY: signoff-run own-checks release ir-shift25 signoff-v1.0 release-v1.0
 
-signoff: gds views
+signoff: eco-gds eco-views
 	$(MAKE) -k -j 2 signoff-run own-checks
+
+signoff-v1.0: gds views
+	$(MAKE) -k -j 2 signoff-run own-checks $(V10_VARS)
 
 # The sign-off command has a line of its own, so that make -n only prints it.
 signoff-run:
-	$(SIGNOFF) run signoff/cdef_search.toml $(SIGNOFF_VARS) $(SIGNOFF_MODE) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_MODE) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS) $(FULL_FRAME_TARGETS)
 
-release: gds views
-	$(SIGNOFF) run signoff/cdef_search.toml $(SIGNOFF_VARS) --release --out $(RELEASE_OUT) -j $(SIGNOFF_JOBS)
+release: eco-gds eco-views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --release --out $(RELEASE_OUT) -j $(SIGNOFF_JOBS)
+
+release-v1.0: gds views
+	$(SIGNOFF) run signoff/cdef_search.toml $(SIGNOFF_VARS) --release --out build/signoff/release_v1.0 -j $(SIGNOFF_JOBS)
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = FLOW_DIR=flow RTL_FILES="$(RTL_FILES)" $(LAYPNR) -threads 1 -exit flow/check_floorplan.tcl
