@@ -138,18 +138,35 @@ in mode ``func``. Placed runs use ideal clocks.
      - +12.7 at ``FF`` (+11.3 by sign-off)
      - 0
      - 0 (sign-off DRC passes)
-     - 60.49% of 119,151 um2
+     - 60.49% of 119,151 um2; 8,897 hold buffers (4,810 tree, 808
+       global route, 3,279 ECO)
+   * - ``trunk_eco_1``
+     - 6c18471
+     - trunk-layer ECO on ``route_10``'s final database, fill kept, GDS;
+       whole sign-off ``signoff_9``
+     - +30.2 (+32.7 by sign-off)
+     - 0
+     - +11.9 at ``FF`` (+11.3 by sign-off)
+     - not run (no global route)
+     - 0
+     - as ``route_10``; 8,897 hold buffers, none added
 
 ``route_10.rst`` records ``route_4`` to ``route_10``. ``lanes.rst``
 records how ``LANES`` was set. The ``signoff_*.txt`` files
 hold short excerpts of the sign-off reports of the routed layout, and
 ``function_7.txt`` the function checks after the tests against surviving
-mutants. ``signoff.csv`` holds the figures of ``signoff_7``, which the
-sign-off run's record check compares. ``signoff_8`` and the release runs
+mutants. ``signoff.csv`` holds the figures of ``signoff_7`` (rows ``cdef_search``)
+and of ``signoff_9`` (rows ``cdef_search_eco``), which the sign-off
+run's record check compares. ``signoff_8`` and the release runs
 ``release_1`` (stopped when memory ran out), ``release_2`` (stopped
 unfinished) and ``release_3`` ran on a clean checkout of commit
 68e5668. ``release_3`` gave SIGNOFF PASS with ``--release``, and its
-commit is tagged ``v1.0``. ``ir_shift25.txt`` holds the IR drop of ``route_10`` with the bumps of an
+commit is tagged ``v1.0``. ``trunk_eco_1.rst`` records the trunk-layer ECO of release 1.1, which
+brings the clock trunk share to 100% with no cell added, moved or
+resized. ``signoff_9`` is its whole sign-off run with the record, on a
+clean checkout of commit 070c72c, and gave SIGNOFF PASS
+(runs/signoff_9.txt).
+``ir_shift25.txt`` holds the IR drop of ``route_10`` with the bumps of an
 instance moved by 25 um in x (both rails within 2.5%, ``VDD`` at
 2.33%). ``sim_1.rst`` records the directed
 reset runs, the full frame and the 16-lane workload.

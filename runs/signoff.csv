@@ -18,3 +18,22 @@ cdef_search,setup_slack_ns,0.033395
 cdef_search,synth_cells,102538
 cdef_search,timed_endpoints,93890
 cdef_search,wire_length_um,1.34419e+06
+cdef_search_eco,bench_lanes,14
+cdef_search_eco,bench_sb_cycles,28302
+cdef_search_eco,bench_select_cycles,4248
+cdef_search_eco,bench_superblocks,2
+cdef_search_eco,cell_area_um2,20520
+cdef_search_eco,core_area_um2,119151
+cdef_search_eco,die_area_um2,119151
+cdef_search_eco,excepted_endpoints,452
+cdef_search_eco,exceptions,20
+cdef_search_eco,hold_slack_ns,0.011295
+cdef_search_eco,max_delays_ns,5.462
+cdef_search_eco,period_ns,0.962
+cdef_search_eco,power_mw,195.123
+cdef_search_eco,sb_cycles_at_16_lanes,24764.2
+cdef_search_eco,select_cycles_beyond_per_superblock,-152
+cdef_search_eco,setup_slack_ns,0.032677
+cdef_search_eco,synth_cells,102538
+cdef_search_eco,timed_endpoints,93890
+cdef_search_eco,wire_length_um,1.34419e+06
