@@ -10,17 +10,22 @@ document gives what is seen at the ports and registers, and the
 specification gives the design and its physical plan. These notes give
 what you need to place, connect, time and test the two instances.
 
-The figures below come from the final layout ``route_10`` and its
-sign-off run ``signoff_7``, unless a figure names another run. Figures
+The figures below come from the final layout of release 1.1,
+``trunk_eco_1``, and its sign-off run ``signoff_9``, unless a figure
+names another run. ``trunk_eco_1`` is release 1.0's layout ``route_10``
+with four clock trunk nets routed again on M6 and M7; it has the same
+cells in the same places, the same netlist and the same supply grid. Figures
 that rest on the SRAM abstracts are estimates, as the last section
 explains.
 
 Hand-off views
 --------------
 
-``make views`` writes every view from the final layout into
-``build/flow/views``, and ``make check-views`` checks that they agree
-(see the design checks document).
+``make eco-views`` writes every view from the final layout of release
+1.1 into ``build/flow/trunk_eco/views``, and ``make check-views`` checks
+that they agree (see the design checks document). ``make views`` writes
+release 1.0's views into ``build/flow/views``. The LEF abstract and the
+netlist of the two releases are identical.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +40,7 @@ Hand-off views
        edge), the supply pins ``VDD`` and ``VSS`` as their M9 straps only,
        and obstructions over the whole block on M1 to M8
    * - GDS
-     - ``build/flow/gds/cdef_search.gds``
+     - ``build/flow/trunk_eco/gds/cdef_search.gds``
      - The routed layout. The SRAMs stand in it as empty cells, to be
        merged as described under SRAM layouts
    * - Liberty
@@ -68,7 +73,9 @@ Setup and hold at the inputs agree within 0.1 ps. The clock-to-output
 arcs leave out the 5% derate (see Ports and budgets), so the check
 divides the layout's arrival by the derate first. What remains is up to
 4.4 ps on the ``route_3`` views and 5.9 ps (``scan_out[3]``) on the
-``route_10`` views, and was not traced further. The model's loads of
+``route_10`` views, and was not traced further. The ECO of release 1.1
+leaves it as it was: 5.85 ps at ``scan_out[3]`` on the ``trunk_eco_1``
+views. The model's loads of
 5.76 and 46.08 fF on either side of the 10 fF load are the likely
 source. The tolerance of 10 ps leaves room for that, and is a fifth of
 the 50 ps by which the check's fault target moves an arc.
@@ -129,9 +136,9 @@ straps and of the block itself add, so the SoC has what the block leaves.
 
    * - Rail
      - Limit
-     - Block, ``signoff_7`` (estimate)
+     - Block, ``signoff_9`` (estimate)
      - Left for the SoC's grid
-     - Moved 25 um in x, ``ir_shift25`` (estimate)
+     - Moved 25 um in x, ``ir_shift25`` on ``route_10`` (estimate)
      - Left for the SoC's grid when moved
    * - ``VDD``
      - 2.5% (17.5 mV)
@@ -161,7 +168,8 @@ south-edge pin and drives its own tree inside the block. You balance
 ``clk`` and ``ring_clk`` to each instance from the insertion delay in its
 Liberty model. The table gives the earliest and latest arrival at the
 block's registers for a rising clock with a transition of 0 ps at the
-pin, from the Liberty views of ``route_10``.
+pin, from the Liberty views of ``trunk_eco_1``. They differ from those
+of ``route_10`` by at most 0.01 ps.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +376,7 @@ the quiet time after a reset applies to the whole chain, and a node in
 reset passes no bytes to the nodes behind it.
 
 Time the wires between the instances from the Liberty models. In the
-``SS_aged`` model of ``route_10`` the ring outputs switch 0.22 to 0.49 ns
+``SS_aged`` model of ``trunk_eco_1`` the ring outputs switch 0.22 to 0.49 ns
 after the ``ring_clk`` edge at the pin, over the model's tables of clock
 slew and output load, far inside the 10 ns period.
 
@@ -409,7 +417,7 @@ Power
 -----
 
 One instance draws 195.1 mW at ``TT`` on the sign-off workload in
-``signoff_7`` (an estimate), so the two draw about 390 mW. The figure includes every
+``signoff_9`` (an estimate), so the two draw about 390 mW. The figure includes every
 SRAM at its assumed full-access power (5 mW for each of the sixteen
 256x256, 3 mW for each of the four 256x128 and 1.5 mW for each of the two
 256x32 macros). The activity comes from a simulation without cell
@@ -452,5 +460,5 @@ figure that rests on them is an estimate:
 - the power of an instance,
 - the macro area.
 
-The DRC and LVS of ``signoff_7`` took the SRAMs as black boxes with their
+The DRC and LVS of ``signoff_9`` took the SRAMs as black boxes with their
 LEF pins, so the merged GDS must be checked again at the SoC.
