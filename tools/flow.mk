@@ -335,7 +335,7 @@ FULL_FRAME_TARGETS ?=
 V10_CHECK_VARS := CHECKED_LAYOUT=$(FLOW_BUILD)/finish VIEWS_DIR=$(FLOW_BUILD)/views MEMORY_CLOCKS_DIR=$(FLOW_BUILD)/finish
 V10_VARS := SIGNOFF_CONFIG=signoff/cdef_search.toml SIGNOFF_OUT=build/signoff/cdef_search $(V10_CHECK_VARS)
 
-.PHONY: signoff-run own-checks release ir-shift25 signoff-v1.0 release-v1.0
+.PHONY: signoff-run own-checks release ir-shift25 ir-shift25-v1.0 signoff-v1.0 release-v1.0
 
 signoff: eco-gds eco-views
 	$(MAKE) -k -j 2 signoff-run own-checks
@@ -407,12 +407,20 @@ $(FLOW_BUILD)/eqcheck/pass: $(FLOW_BUILD)/eqcheck/inputs.sha
 # from the analysed placement grid: the sign-off's power and IR checks on a
 # variant of the configuration whose feed points signoff/shift_bumps.py
 # draws from the final DEF by the rule of the analysed grid.
-IR_SHIFT_OUT := build/signoff/ir_shift25
-ir-shift25: gds
+# ir-shift25 runs on release 1.1's layout, ir-shift25-v1.0 on release 1.0's.
+IR_SHIFT_OUT ?= build/signoff/ir_shift25
+IR_SHIFT_DEF ?= $(TRUNK_ECO)/6_final.def
+IR_SHIFT_CONFIG ?= signoff/cdef_search_eco.toml
+IR_SHIFT_VARIANT = build/signoff/$(basename $(notdir $(IR_SHIFT_CONFIG)))_shift25.toml
+ir-shift25: eco-gds
 	mkdir -p build/signoff
-	$(PYTHON) signoff/shift_bumps.py --def $(FLOW_BUILD)/finish/6_final.def --config signoff/cdef_search.toml \
-	  --dx 25 --out build/signoff/cdef_search_shift25.toml
-	$(SIGNOFF) run build/signoff/cdef_search_shift25.toml $(SIGNOFF_VARS) --only ir --out $(IR_SHIFT_OUT) -j $(SIGNOFF_JOBS)
+	$(PYTHON) signoff/shift_bumps.py --def $(IR_SHIFT_DEF) --config $(IR_SHIFT_CONFIG) \
+	  --dx 25 --out $(IR_SHIFT_VARIANT)
+	$(SIGNOFF) run $(IR_SHIFT_VARIANT) $(SIGNOFF_VARS) --only ir --out $(IR_SHIFT_OUT) -j $(SIGNOFF_JOBS)
+
+ir-shift25-v1.0: gds
+	$(MAKE) -o gds -o eco-gds ir-shift25 IR_SHIFT_DEF=$(FLOW_BUILD)/finish/6_final.def \
+	  IR_SHIFT_CONFIG=signoff/cdef_search.toml IR_SHIFT_OUT=build/signoff/ir_shift25_v1.0
 
 # Early sign-off of the constraints and taps on the placed design
 early: $(FLOW_BUILD)/place/3_place.odb
