@@ -138,7 +138,7 @@ straps and of the block itself add, so the SoC has what the block leaves.
      - Limit
      - Block, ``signoff_9`` (estimate)
      - Left for the SoC's grid
-     - Moved 25 um in x, ``ir_shift25`` on ``route_10`` (estimate)
+     - Moved 25 um in x, ``ir_shift25_eco`` (estimate)
      - Left for the SoC's grid when moved
    * - ``VDD``
      - 2.5% (17.5 mV)

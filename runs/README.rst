@@ -166,7 +166,8 @@ brings the clock trunk share to 100% with no cell added, moved or
 resized. ``signoff_9`` is its whole sign-off run with the record, on a
 clean checkout of commit 070c72c, and gave SIGNOFF PASS
 (runs/signoff_9.txt).
-``ir_shift25.txt`` holds the IR drop of ``route_10`` with the bumps of an
+``ir_shift25_eco.txt`` holds the same analysis on ``trunk_eco_1``,
+with the same figures. ``ir_shift25.txt`` holds the IR drop of ``route_10`` with the bumps of an
 instance moved by 25 um in x (both rails within 2.5%, ``VDD`` at
 2.33%). ``sim_1.rst`` records the directed
 reset runs, the full frame and the 16-lane workload.
