@@ -75,8 +75,8 @@ module cdef_front #(
   // Count the beats of a frame from its geometry
   logic [9:0]   total_width8;
   logic [9:0]   total_height8;
-  logic [6:0]   sb_cols;
-  logic [6:0]   sb_rows;
+  logic [7:0]   sb_cols;
+  logic [7:0]   sb_rows;
   logic [19:0]  area8;
   logic [16:0]  row_widths;
   logic [16:0]  col_heights;
@@ -88,8 +88,8 @@ module cdef_front #(
   always_ff @(posedge clk) begin
     total_width8 <= width8;
     total_height8 <= height8;
-    sb_cols <= 7'((width8 + 10'd7) >> 3);
-    sb_rows <= 7'((height8 + 10'd7) >> 3);
+    sb_cols <= 8'(({1'b0, width8} + 11'd7) >> 3);
+    sb_rows <= 8'(({1'b0, height8} + 11'd7) >> 3);
     area8 <= total_width8 * total_height8;
     row_widths <= 17'(sb_rows) * 17'(total_width8);
     col_heights <= 17'(sb_cols) * 17'(total_height8);
