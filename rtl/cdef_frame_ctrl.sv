@@ -3,6 +3,7 @@
 module cdef_frame_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ring_rst_n,
   output logic        copy_request,
   input  logic        copy_ack,
   input  logic        set_valid,
@@ -48,6 +49,7 @@ module cdef_frame_ctrl (
   logic [9:0]  rows_left;
 
   logic        ack_sync;
+  logic        handshake_rst_n;
   logic        request_raise;
   logic        request_done;
   logic        request_clean;
@@ -75,14 +77,25 @@ module cdef_frame_ctrl (
     .sync_out (ack_sync)
   );
 
+  // Take the ring's synchronised reset into the core's clock
+  // The request and copy_taken reset with the ring and not with the core.
+  // A core reset therefore never drops a request or changes copy_taken
+  // while the ring may still be capturing or sampling them.
+  cdef_sync u_ring_reset_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (ring_rst_n),
+    .sync_out (handshake_rst_n)
+  );
+
   // Request a copy while idle
   // A handshake counts only if the request was raised while idle and no
   // frame opened before its acknowledge, so a set captured before a frame
   // is never taken after it.
   assign frame_open    = state == STATE_IDLE && frame_start;
-  assign request_raise = state == STATE_IDLE && !copy_request && !ack_sync;
+  assign request_raise = rst_n && handshake_rst_n && state == STATE_IDLE && !copy_request && !ack_sync;
   assign request_done  = copy_request && ack_sync;
-  assign copy_ready    = request_done && request_clean && !frame_start && set_valid;
+  assign copy_ready    = rst_n && request_done && request_clean && !frame_start && set_valid;
 
   // Apply a changed set only on the handshake after the one that saw it
   // The ports may still open a frame a cycle after frame_enable falls, and
@@ -115,13 +128,18 @@ module cdef_frame_ctrl (
     end
   end
 
+  // Complete a request raised before a core reset
+  // The core reset clears request_clean and blocks copy_ready, so its set is
+  // not taken.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!handshake_rst_n) begin
       copy_request <= 1'b0;
+      copy_taken   <= 1'b0;
     end else if (request_raise) begin
       copy_request <= 1'b1;
     end else if (request_done) begin
       copy_request <= 1'b0;
+      copy_taken   <= copy_take;
     end
   end
 
@@ -129,7 +147,6 @@ module cdef_frame_ctrl (
     if (!rst_n) begin
       request_clean <= 1'b0;
       copy_current  <= 1'b0;
-      copy_taken    <= 1'b0;
     end else begin
       if (frame_start) begin
         request_clean <= 1'b0;
@@ -142,16 +159,12 @@ module cdef_frame_ctrl (
       end else if (request_done && request_clean) begin
         copy_current <= 1'b1;
       end
-
-      if (request_done) begin
-        copy_taken <= copy_take;
-      end
     end
   end
 
   // Hold the status for the ring
-  // These registers load only as the request rises and have no reset, so
-  // they stay stable while the ring may read them, even across a core reset.
+  // These registers load only as the request rises, outside every reset, so
+  // they stay stable while the ring may capture them.
   always_ff @(posedge clk) begin
     if (request_raise) begin
       status_frames        <= frames;

@@ -176,6 +176,7 @@ module cdef_search #(
   cdef_frame_ctrl u_frame_ctrl (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .ring_rst_n           (ring_sync_rst_n),
     .copy_request         (copy_request),
     .copy_ack             (copy_ack),
     .set_valid            (set_valid),
