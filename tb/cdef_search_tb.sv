@@ -117,7 +117,11 @@ module cdef_search_tb;
   int  stall_percent [2];
   bit  in_take [2];
   bit  inputs_blocked = 1'b0;
+  bit  commit_opens_inputs = 1'b0;
+  int  inputs_open_edge = -1;
   bit  core_powered = 1'b0;
+  int  port_stall [2] = '{0, 0};
+  int  port_stall_limit = 0;
 
   // Expected preset lists
   int  output_count = 0;
@@ -347,6 +351,16 @@ module cdef_search_tb;
           fail("ready or valid high in the first cycle after the core reset");
         end
         $display("[%0d] first cycle after the core reset: no ready, no valid", cycle);
+      end
+
+      // Name a port that leaves a valid beat untaken too long
+      for (int port = 0; port < 2; port++) begin
+        port_stall[port] = (in_valid[port] && !in_take[port]) ? port_stall[port] + 1 : 0;
+        if (port_stall_limit > 0 && port_stall[port] >= port_stall_limit) begin
+          fail($sformatf("%s_ready low for %0d cycles with beat %0d of %0d of frame %0d (%s) offered", port_name(port),
+                         port_stall[port], stream_beat[port], case_beats[entry_slot[stream_entry[port]]][port],
+                         stream_entry[port], case_name[entry_slot[stream_entry[port]]]));
+        end
       end
 
       if (inputs_blocked && (in_take[0] || in_take[1])) begin
@@ -705,6 +719,17 @@ module cdef_search_tb;
       @(posedge ring_clk);
       ring_edge++;
 
+      // Open the inputs at the edge at which the node takes a commit's data byte
+      // A copy made after the commit can open the ports before the packet
+      // returns, so the blocked window cannot wait for the answer.
+      if (ring_edge == inputs_open_edge) begin
+        if (ring_exp_valid[ring_edge % RING_SLOTS]) begin
+          inputs_blocked = 1'b0;
+          $display("[%0d] inputs open at ring edge %0d, which takes the COMMIT data byte", cycle, ring_edge);
+        end
+        inputs_open_edge = -1;
+      end
+
       // Note an idle cycle seen by the node, from the last edge of its quiet window
       if (ring_rst_n && ring_edge >= ring_release_edge + RING_QUIET_EDGES && !ring_in_valid) begin
         ring_idle_seen = 1'b1;
@@ -790,11 +815,14 @@ module cdef_search_tb;
 
   task automatic ring_packet(input logic [7:0] byte0, input logic [7:0] byte1, input logic [7:0] byte2,
                              input logic [7:0] passed0, input logic [7:0] passed2, input logic [7:0] mask2,
-                             output logic [7:0] answer);
+                             input bit opens_inputs, output logic [7:0] answer);
     int edge_number;
     ring_byte(byte0, passed0, 8'hFF, edge_number);
     ring_byte(byte1, byte1, 8'hFF, edge_number);
     ring_byte(byte2, passed2, mask2, edge_number);
+    if (opens_inputs) begin
+      inputs_open_edge = edge_number;
+    end
     ring_idle(1);
     @(negedge ring_clk);
     #1.0;
@@ -823,9 +851,11 @@ module cdef_search_tb;
 
   initial begin
     logic [6:0] address;
+    bit         opens_inputs;
     forever begin
       wait (ring_pending);
       address = ring_request[1][6:0];
+      opens_inputs = 1'b0;
       if (ring_kind == RING_WRITE) begin
         ring_request[4] = 8'h00;
         if (address < 7'h08) begin
@@ -835,13 +865,15 @@ module cdef_search_tb;
           if (set_is_legal()) begin
             status_refused = 1'b0;
             status_committed = 1'b1;
+            opens_inputs = commit_opens_inputs && shadow[7][0];
           end else begin
             status_refused = 1'b1;
           end
+          commit_opens_inputs = 1'b0;
         end
       end
       ring_packet(ring_request[0], ring_request[1], ring_request[2], ring_request[3], ring_request[4],
-                  ring_request[5], ring_answer);
+                  ring_request[5], opens_inputs, ring_answer);
       ring_pending = 1'b0;
     end
   end
@@ -1078,7 +1110,10 @@ module cdef_search_tb;
     ready_budget = -1;
     drop_phase = 0;
     inputs_blocked = 1'b0;
+    commit_opens_inputs = 1'b0;
+    inputs_open_edge = -1;
     outputs_blocked = 1'b0;
+    port_stall_limit = 0;
     ring_gap = 0;
     ring_zero_watch = 1'b0;
     frames_done = 0;
@@ -1098,8 +1133,8 @@ module cdef_search_tb;
     add_entry(0, 0, 1'b1, 0, 0);
     inputs_blocked = 1'b1;
     start_resets(20);
+    commit_opens_inputs = 1'b1;
     program_set(0, 1'b1);
-    inputs_blocked = 1'b0;
     wait_outputs(1, 0);
     frames_done = 1;
     settle_ring();
@@ -1134,8 +1169,8 @@ module cdef_search_tb;
              stall_percent[0], stall_percent[1], ready_percent, ring_gap);
     inputs_blocked = 1'b1;
     start_resets(20);
+    commit_opens_inputs = 1'b1;
     program_set(0, 1'b1);
-    inputs_blocked = 1'b0;
     wait_outputs(1, 0);
     frames_done = 1;
     settle_ring();
@@ -1153,8 +1188,8 @@ module cdef_search_tb;
     add_entry(1, 1, 1'b1, 0, 0);
     inputs_blocked = 1'b1;
     start_resets(20);
+    commit_opens_inputs = 1'b1;
     program_set(0, 1'b1);
-    inputs_blocked = 1'b0;
     wait (stream_entry[0] == 0 && stream_beat[0] >= 100);
     program_set(1, 1'b1);
     check_status(0);
@@ -1181,8 +1216,8 @@ module cdef_search_tb;
     add_entry(2, 2, 1'b0, 1, 0);
     inputs_blocked = 1'b1;
     start_resets(20);
+    commit_opens_inputs = 1'b1;
     program_set(0, 1'b1);
-    inputs_blocked = 1'b0;
     for (int frame = 0; frame < 3; frame++) begin
       wait_outputs(frame + 1, 0);
       frames_done = frame + 1;
@@ -1199,6 +1234,35 @@ module cdef_search_tb;
     end
   endtask
 
+  // Frames of 128 superblocks in one row and in one column
+  // A port can hold a beat inside a frame for about one row interval, so the
+  // stall limit lies above that interval's bound at 14 lanes (29,714 cycles).
+  task automatic test_wide_frames();
+    int frames;
+    int sb_cycles;
+    int select_cycles;
+    port_stall_limit = 40000;
+    for (int frame = 0; frame < 2; frame++) begin
+      add_output(frame);
+      add_entry(frame, frame, 1'b0, 0, 0);
+    end
+    inputs_blocked = 1'b1;
+    start_resets(20);
+
+    // Program each frame's set, wait for the copy, then stream the frame
+    for (int frame = 0; frame < 2; frame++) begin
+      program_set(frame, 1'b1);
+      inputs_blocked = 1'b0;
+      wait_copied();
+      entry_go[frame] = 1'b1;
+      wait_outputs(frame + 1, 0);
+      frames_done = frame + 1;
+      settle_ring();
+      read_figures(frames, sb_cycles, select_cycles);
+      check_figures(frame, frame, sb_cycles, select_cycles, 1'b0);
+    end
+  endtask
+
   // One frame of a named case
   task automatic test_single();
     int frames;
@@ -1209,8 +1273,8 @@ module cdef_search_tb;
     add_entry(0, 0, 1'b1, 0, 0);
     inputs_blocked = 1'b1;
     start_resets(20);
+    commit_opens_inputs = 1'b1;
     program_set(0, 1'b1);
-    inputs_blocked = 1'b0;
     wait_outputs(1, 0);
     frames_done = 1;
     settle_ring();
@@ -1232,8 +1296,8 @@ module cdef_search_tb;
     add_entry(1, 1, 1'b0, 2, 3);
     inputs_blocked = 1'b1;
     start_resets(20);
+    commit_opens_inputs = 1'b1;
     program_set(0, 1'b1);
-    inputs_blocked = 1'b0;
     for (int frame = 0; frame < 2; frame++) begin
       wait_outputs(frame + 1, 0);
       frames_done = frame + 1;
@@ -1267,8 +1331,8 @@ module cdef_search_tb;
       fail("the producers are not presenting beats");
     end
     $display("[%0d] inputs valid for 600 cycles with no set committed: nothing taken", cycle);
+    commit_opens_inputs = 1'b1;
     program_set(0, 1'b1);
-    inputs_blocked = 1'b0;
 
     // Reset the core with both inputs in a transfer, 300 beats into superblock 1
     wait (stream_entry[0] == 0 && stream_beat[0] >= 751);
@@ -1328,8 +1392,8 @@ module cdef_search_tb;
     add_entry(1, 2, 1'b0, 0, 0);
     inputs_blocked = 1'b1;
     start_resets(20);
+    commit_opens_inputs = 1'b1;
     program_set(0, 1'b1);
-    inputs_blocked = 1'b0;
 
     // Assert the ring reset with a byte on ring_in and one on ring_out
     wait (stream_entry[0] == 0 && stream_beat[0] >= 200);
@@ -1460,8 +1524,8 @@ module cdef_search_tb;
     wait_cycles(3000);
     $display("[%0d] enable clear: no beat taken in 3000 cycles", cycle);
     ring_write(ADDR_CONTROL, 8'h01);
+    commit_opens_inputs = 1'b1;
     ring_write(ADDR_COMMIT, 8'h00);
-    inputs_blocked = 1'b0;
     outputs_blocked = 1'b0;
     wait_outputs(3, 0);
     frames_done = 3;
@@ -1481,8 +1545,8 @@ module cdef_search_tb;
     ready_mode = READY_LOW;
     inputs_blocked = 1'b1;
     start_resets(20);
+    commit_opens_inputs = 1'b1;
     program_set(0, 1'b1);
-    inputs_blocked = 1'b0;
     wait (preset_seen_valid);
     $display("[%0d] first preset beat waiting, preset_ready held low", cycle);
     wait_cycles(60000);
@@ -1580,8 +1644,8 @@ module cdef_search_tb;
     stall_percent[1] = 20;
     inputs_blocked = 1'b1;
     start_resets(20);
+    commit_opens_inputs = 1'b1;
     program_set(0, 1'b1);
-    inputs_blocked = 1'b0;
 
     // Reset the core in mid-superblock
     wait (stream_entry[0] == 0 && stream_beat[0] >= 200);
@@ -1634,8 +1698,8 @@ module cdef_search_tb;
     add_entry(0, 2, 1'b1, 0, 0);
     inputs_blocked = 1'b1;
     start_resets(20);
+    commit_opens_inputs = 1'b1;
     program_set(0, 1'b1);
-    inputs_blocked = 1'b0;
 
     // Commit a new frame size while frame 0's last preset beat waits
     ready_budget = 3;
@@ -1662,8 +1726,8 @@ module cdef_search_tb;
     $display("[%0d] enable clear: no frame started in 3000 cycles after frame 1", cycle);
 
     // Enable again and run frame 2
+    commit_opens_inputs = 1'b1;
     program_set(0, 1'b1);
-    inputs_blocked = 1'b0;
     outputs_blocked = 1'b0;
     wait_outputs(3, 0);
   endtask
@@ -1682,8 +1746,8 @@ module cdef_search_tb;
     add_entry(0, 1, 1'b1, 0, 0);
     inputs_blocked = 1'b1;
     start_resets(20);
+    commit_opens_inputs = 1'b1;
     program_set(0, 1'b1);
-    inputs_blocked = 1'b0;
 
     // Commit another set during frame 0
     wait (stream_entry[0] == 0 && stream_beat[0] >= 100);
@@ -1712,8 +1776,8 @@ module cdef_search_tb;
     add_entry(0, 0, 1'b0, 0, 0);
     inputs_blocked = 1'b1;
     start_resets(20);
+    commit_opens_inputs = 1'b1;
     program_set(0, 1'b1);
-    inputs_blocked = 1'b0;
 
     // Take beats 0 to 2 and hold the index beat
     ready_budget = 3;
@@ -1805,8 +1869,8 @@ module cdef_search_tb;
 
     // Run a frame from the ring's set
     inputs_blocked = 1'b1;
+    commit_opens_inputs = 1'b1;
     program_set(0, 1'b1);
-    inputs_blocked = 1'b0;
     entry_go[0] = 1'b1;
     wait_outputs(1, 0);
   endtask
@@ -1880,8 +1944,8 @@ module cdef_search_tb;
     add_entry(1, 2, 1'b1, 0, 0);
     inputs_blocked = 1'b1;
     start_resets(20);
+    commit_opens_inputs = 1'b1;
     program_set(0, 1'b1);
-    inputs_blocked = 1'b0;
 
     // Reset as both first beats are taken, while the core may still be asking for a copy
     core_reset_on(0, "both first beats taken at the next edge");
@@ -1975,8 +2039,8 @@ module cdef_search_tb;
     $display("[%0d] no commit from the cut packets, and no beat taken in 300 cycles", cycle);
 
     // Commit whole and run frame 0
+    commit_opens_inputs = 1'b1;
     ring_write(ADDR_COMMIT, 8'h00);
-    inputs_blocked = 1'b0;
     wait_outputs(1, 0);
     wait_copied();
 
@@ -2030,8 +2094,8 @@ module cdef_search_tb;
     add_entry(0, 1, 1'b0, 0, 0);
     inputs_blocked = 1'b1;
     start_resets(20);
+    commit_opens_inputs = 1'b1;
     program_set(0, 1'b1);
-    inputs_blocked = 1'b0;
 
     // Reset the ring in mid-frame, with a byte left on ring_out
     wait (stream_entry[0] == 0 && stream_beat[0] >= 200);
@@ -2052,9 +2116,9 @@ module cdef_search_tb;
     ring_idle(2);
     ring_reset_idle(3);
     inputs_blocked = 1'b1;
+    commit_opens_inputs = 1'b1;
     program_set(0, 1'b1);
     wait_copied();
-    inputs_blocked = 1'b0;
     entry_go[1] = 1'b1;
     wait_outputs(2, 0);
     frames_done = 2;
@@ -2100,6 +2164,7 @@ module cdef_search_tb;
       "stalls":              test_cases = '{"workload"};
       "back_to_back":        test_cases = '{"workload", "second"};
       "sizes":               test_cases = '{"one", "three", "edge"};
+      "wide_frames":         test_cases = '{"wide", "tall"};
       "directions":          test_cases = '{"directions"};
       "core_reset":          test_cases = '{"workload", "one"};
       "ring_reset":          test_cases = '{"one", "noisy"};
@@ -2202,6 +2267,10 @@ module cdef_search_tb;
         end
         "sizes": begin
           test_sizes();
+          test_done = 1'b1;
+        end
+        "wide_frames": begin
+          test_wide_frames();
           test_done = 1'b1;
         end
         default: ;
