@@ -258,7 +258,7 @@ def liberty_model(path):
             related = attribute(timing, "related_pin")
             early = attribute(timing, "sdf_cond") is not None
             for table in children(timing, "group"):
-                arcs[(name, kind, early, table[1])] = (related, table, templates)
+                arcs.setdefault((name, kind, early, table[1]), {})[related] = (related, table, templates)
     return ports, arcs
 
 
@@ -400,16 +400,35 @@ def sdc_clocks(commands):
     return periods, setup, hold, load, derates
 
 
+def delay_clocks(commands):
+    """Clocks of each port's input or output delays."""
+    clocks = {}
+    for command, line in commands:
+        if command not in ("set_input_delay", "set_output_delay"):
+            continue
+        clock = re.search(r"-clock \[get_clocks \{?([^}\]\s]+)\}?\]", line)
+        for match in SDC_PORTS.finditer(line):
+            for name in (match.group(1) or match.group(2)).split():
+                if clock:
+                    clocks.setdefault(name, set()).add(clock.group(1))
+    return clocks
+
+
 def compare_timing(arcs, timing, commands, tolerance):
     periods, setup, hold, load, derates = sdc_clocks(commands)
+    related_clocks = delay_clocks(commands)
+    other_clocks = set()
     if not periods or load is None or sorted(derates) != ["early", "late"]:
         raise Unparsed("the timing SDC lacks its clocks, the output load or the global derates")
     bounded = {name for command, line in commands if command == "set_max_delay"
                for match in SDC_PORTS.finditer(line) for name in (match.group(1) or match.group(2)).split()}
+    held = {name for command, line in commands if command == "set_case_analysis"
+            for match in SDC_PORTS.finditer(line) for name in (match.group(1) or match.group(2)).split()}
     clocks = set(periods)
     checked, worst = 0, (0.0, "")
+    untimed = set()
     for port, row in sorted(timing.items()):
-        if port in clocks:
+        if port in clocks or row["direction"] not in ("input", "output"):
             continue
         if row["direction"] == "input":
             kinds = {"setup_rising": ("max", "setup"), "hold_rising": ("min", "hold")}
@@ -420,7 +439,18 @@ def compare_timing(arcs, timing, commands, tolerance):
         for kind, role in kinds.items():
             for early in ((False,) if row["direction"] == "input" else (False, True)):
                 for table, edge in tables.items():
-                    arc = arcs.get((port, kind, early, table))
+                    # Compare the arc against the clock of the port's delays
+                    choices = arcs.get((port, kind, early, table), {})
+                    own = [clock for clock in choices if clock in related_clocks.get(port, set())]
+                    if not own and port in bounded and len(choices) == 1:
+                        own = list(choices)
+                    if len(choices) > 1 or (choices and not own):
+                        if len(own) != 1:
+                            fail(f"{port} {kind} {edge}: arcs against {' '.join(sorted(choices))}, "
+                                 f"the SDC's delays against {' '.join(sorted(related_clocks.get(port, set()))) or 'none'}")
+                            continue
+                        other_clocks.update(f"{port} against {clock}" for clock in choices if clock != own[0])
+                    arc = choices[own[0]] if own else None
                     if row["direction"] == "input":
                         delay, check = role
                         slack = row[f"slack_{delay}_{edge}"]
@@ -432,6 +462,11 @@ def compare_timing(arcs, timing, commands, tolerance):
                     timed = math.isfinite(slack) and math.isfinite(arrival)
                     label = f"{port} {kind}{' early' if early else ''} {edge}"
                     if arc is None and not timed:
+                        # Only a port held constant or bounded by the SDC may go untimed
+                        if port in held or port in bounded:
+                            untimed.add(port)
+                        else:
+                            fail(f"{label}: neither the Liberty nor the database times it")
                         continue
                     if arc is None:
                         fail(f"{label}: the database times it, the Liberty has no arc")
@@ -460,6 +495,11 @@ def compare_timing(arcs, timing, commands, tolerance):
                         fail(f"{label}: Liberty {model:.1f} ps, database {database:.1f} ps, off by {difference:+.1f} ps")
     if bounded:
         note(f"not compared in value, bounded by set_max_delay in the SDC: {' '.join(sorted(bounded))}")
+    if untimed:
+        note(f"untimed, held by case analysis or bounded by set_max_delay: {' '.join(sorted(untimed))}")
+    if other_clocks:
+        note(f"not compared, arcs against a clock that the SDC's delays of the port do not name: "
+             f"{', '.join(sorted(other_clocks))}")
     return checked, worst
 
 

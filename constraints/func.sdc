@@ -101,15 +101,17 @@ set_max_delay 4500 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Crossings between clk and ring_clk
-# Ring to core: copy_ack passes a two-stage synchroniser and the transfer
-# register stays stable while copy_request is high, so bound the crossing to one
-# core period, well inside the synchroniser's two cycles
+# Ring to core: copy_ack and the ring's synchronised reset pass two-stage
+# synchronisers and the transfer register stays stable while copy_request is
+# high, so bound the crossing to one core period, well inside the
+# synchroniser's two cycles
 set_max_delay 962 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Ring to core: a hold check across unrelated clocks has no meaning, and the
 # synchroniser or the handshake covers every such path
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# Core to ring: copy_request passes a two-stage synchroniser and the core
-# holds its status stable while the request is high, so the same one-period bound holds
+# Core to ring: copy_request passes a two-stage synchroniser, and the core
+# loads its status only as the request rises and copy_taken only as it falls,
+# outside the core reset, so the same one-period bound holds
 set_max_delay 962 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Core to ring: a hold check across unrelated clocks has no meaning, and the
 # synchroniser or the handshake covers every such path

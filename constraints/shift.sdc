@@ -16,8 +16,9 @@ if {$::clock_tree_built} {
 
 # Test mode holds the synchronised resets inactive throughout shifting
 set_case_analysis 1 [get_ports scan_mode]
-# Shift mode: every scan flop takes SI
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the scan flops' SE pins and the
+# clock gates' test enables are timed against its 4.5 ns budget below, and
+# both the shift (SI) and the capture (D) paths are timed at 100 MHz
 
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -56,6 +57,14 @@ set core_outputs [get_ports {recon_ready source_ready preset_valid preset_first 
   scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay {*}$outside -max 4500 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
+# scan_en also enables the ring's chain, so it has the same budget against
+# ring_clk. Each clock times it only into its own domain: a path from the
+# budget of one clock to a register of the other is a false path, because
+# the same path is timed against the other clock's budget.
+set_input_delay {*}$ring_outside -max 4500 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 set_output_delay {*}$outside -max 4500 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
@@ -80,15 +89,16 @@ set_max_delay 4500 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Crossings between clk and ring_clk
-# Ring to core: copy_ack passes a two-stage synchroniser and the transfer
-# register stays stable while copy_request is high, so the functional one-period
-# bound is kept in shift too
+# Ring to core: copy_ack and the ring's synchronised reset pass two-stage
+# synchronisers and the transfer register stays stable while copy_request is
+# high, so the functional one-period bound is kept in shift too
 set_max_delay 962 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Ring to core: a hold check across unrelated clocks has no meaning, and the
 # chains never cross domains, so no shift path is lost
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# Core to ring: copy_request passes a two-stage synchroniser and the core
-# holds its status stable while the request is high, so the same bound holds
+# Core to ring: copy_request passes a two-stage synchroniser, and the core
+# loads its status only as the request rises and copy_taken only as it falls,
+# outside the core reset, so the same bound holds
 set_max_delay 962 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Core to ring: a hold check across unrelated clocks has no meaning, and the
 # chains never cross domains, so no shift path is lost

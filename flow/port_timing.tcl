@@ -35,3 +35,7 @@ foreach object [get_ports *] {
 }
 close $report
 puts "port_timing: wrote $count ports to $::env(REPORT_OUT)"
+
+# Write the constraints that timed them, for the view check
+write_sdc [file rootname $::env(REPORT_OUT)].sdc
+puts "port_timing: wrote [file rootname $::env(REPORT_OUT)].sdc"
