@@ -13,8 +13,7 @@ CELL_LEFS := $(foreach flavour,L SL R,$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_22
 MEMORY_LEFS := $(foreach memory,fakeram7_256x256 fakeram_256x128 fakeram7_256x32,$(KIT_LEF)/$(memory).lef)
 MEMORY_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv tb/models/fakeram7_256x32.sv
 
-# The layout judged by default is release 1.1's, the trunk-layer ECO;
-# signoff-v1.0 gives release 1.0's files instead
+# The layout judged is the final one, after the clock trunk stage
 CHECKED_LAYOUT ?= build/flow/trunk_eco
 VT_INPUT ?= $(CHECKED_LAYOUT)/6_final.def
 UTILISATION_DEF ?= build/flow/place/3_place.def
@@ -34,11 +33,12 @@ TRUNK_RUN = $(OPENROAD) -exit -no_init -no_splash -threads 1 checks/trunk_report
 SCAN_RUN = $(PYTHON) checks/scan_shift.py --macros $(MEMORY_MODELS) \
   --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --jobs $(CHECK_THREADS) --verilator $(VERILATOR)
 VIEWS_FILES = $(foreach file,cdef_search.lef cdef_search.v cdef_search_SS_aged.lib cdef_search_TT.lib \
-  cdef_search_FF.lib cdef_search_func.sdc cdef_search_shift.sdc port_timing_SS_aged.txt,$(VIEWS_DIR)/$(file))
+  cdef_search_FF.lib cdef_search_func.sdc cdef_search_shift.sdc port_timing_SS_aged.txt \
+  port_timing_SS_aged.sdc,$(VIEWS_DIR)/$(file))
 VIEWS_RUN = $(PYTHON) checks/view_agreement.py --lef $(VIEWS_DIR)/cdef_search.lef --netlist $(VIEWS_DIR)/cdef_search.v \
   --lib SS_aged=$(1) TT=$(VIEWS_DIR)/cdef_search_TT.lib FF=$(VIEWS_DIR)/cdef_search_FF.lib \
   --sdc func=$(VIEWS_DIR)/cdef_search_func.sdc shift=$(VIEWS_DIR)/cdef_search_shift.sdc \
-  --timing $(VIEWS_DIR)/port_timing_SS_aged.txt --timing-lib SS_aged --timing-sdc $(VIEWS_DIR)/cdef_search_func.sdc \
+  --timing $(VIEWS_DIR)/port_timing_SS_aged.txt --timing-lib SS_aged --timing-sdc $(VIEWS_DIR)/port_timing_SS_aged.sdc \
   --tolerance $(VIEWS_TOLERANCE_PS)
 RESET_X_RUN = $(POPPY) sim tb/models/asap7_cells.sv $(MEMORY_MODELS) checks/reset_x.sv --top reset_x_tb \
   --seed $(RESET_X_SEED) --threads 1 --build-threads 1
@@ -159,7 +159,8 @@ check-views:
 	$(TIME_CHECK) $(call VIEWS_RUN,$(VIEWS_DIR)/cdef_search_SS_aged.lib)
 
 # Show that it fails on a slow model with preset_ready dropped and the setup
-# of recon_valid moved by 50 ps
+# of recon_valid moved by 50 ps, and on one whose scan_en is timed by
+# neither the model nor the layout
 check-views-fault:
 	@for file in $(VIEWS_FILES); do test -f $$file || { echo "$@: FAIL input $$file is missing"; exit 1; }; done
 	mkdir -p $(CHECKS_BUILD)/views
@@ -171,3 +172,14 @@ check-views-fault:
 	grep -q "FAIL Liberty SS_aged lacks 1 ports: preset_ready" $(CHECKS_BUILD)/views/fault.log
 	grep -q "FAIL recon_valid setup_rising rise: .* off by +50" $(CHECKS_BUILD)/views/fault.log
 	echo "$@: the check failed on the bad slow model, as it must"
+	$(PYTHON) checks/break_liberty.py $(VIEWS_DIR)/cdef_search_SS_aged.lib $(CHECKS_BUILD)/views/untimed_SS_aged.lib \
+	  --untime scan_en
+	awk '$$1 == "scan_en" {for (i = 3; i <= NF; i++) $$i = "INF"} {print}' $(VIEWS_DIR)/port_timing_SS_aged.txt \
+	  >$(CHECKS_BUILD)/views/untimed_port_timing.txt
+	grep -q "^scan_en input INF INF INF INF INF INF INF INF$$" $(CHECKS_BUILD)/views/untimed_port_timing.txt
+	if $(TIME_CHECK) $(subst $(VIEWS_DIR)/port_timing_SS_aged.txt,$(CHECKS_BUILD)/views/untimed_port_timing.txt,$(call \
+	  VIEWS_RUN,$(CHECKS_BUILD)/views/untimed_SS_aged.lib)) >$(CHECKS_BUILD)/views/untimed.log 2>&1; then \
+	  cat $(CHECKS_BUILD)/views/untimed.log; $(EXPECT_FAIL); fi
+	grep "scan_en" $(CHECKS_BUILD)/views/untimed.log
+	grep -q "FAIL scan_en setup_rising rise: neither the Liberty nor the database times it" $(CHECKS_BUILD)/views/untimed.log
+	echo "$@: the check failed on a port that nothing times, as it must"

@@ -1,6 +1,6 @@
 # Implementation flow: synthesis with gatesyn, layout with laypnr, equivalence with eqcheck
 
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 PYTHON ?= python3
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
@@ -192,25 +192,33 @@ $(FLOW_BUILD)/finish/6_final.odb: $(FLOW_BUILD)/finish/inputs.sha
 	$(LOG_CHECK) $(@D)/finish.log
 	grep "^finish\|^stage" $(@D)/finish.log
 
-# Trunk-layer ECO of release 1.1 on the released final layout of release
-# 1.0 (route_10): the four clock trunk nets left off M6 and M7 are routed
-# again with every other net's wiring and every cell held. The stage then
-# times both modes at all three corners on the released layout and on its
-# own, and lists what changed against the released layout.
+# Clock trunk stage: the trunk nets that the finished layout leaves off M6
+# and M7, as the trunk report lists them, are routed again with every other
+# net's wiring and every cell held. The stage then times both modes at all
+# three corners before and after, and lists what changed.
 TRUNK_ECO := $(FLOW_BUILD)/trunk_eco
+TRUNK_GATES := u_gate_datapath.* u_gate_select.* u_front.u_direction_gate.*
 
 .PHONY: trunk-eco
 trunk-eco: $(TRUNK_ECO)/6_final.odb
 
 $(TRUNK_ECO)/inputs.sha: $(FLOW_BUILD)/finish/6_final.odb FORCE
 	@$(STAMP) $@ -s "$$($(LAYPNR) -version 2>&1 | head -1)" -s "threads $(ROUTE_THREADS)" \
-	  $(CORNER_SCRIPTS) flow/trunk_eco.tcl flow/report_routed.tcl flow/compare_layouts.py \
+	  $(CORNER_SCRIPTS) flow/trunk_eco.tcl flow/report_routed.tcl flow/compare_layouts.py checks/trunk_report.tcl \
 	  $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/finish/6_final.odb $(FLOW_BUILD)/finish/6_final.def
 
-$(TRUNK_ECO)/6_final.odb: $(TRUNK_ECO)/inputs.sha
+$(TRUNK_ECO)/trunk_list.txt: $(TRUNK_ECO)/inputs.sha
 	mkdir -p $(@D)
 	rm -f $@
-	STAGE_OUT=$(@D) FINAL_DB=$(FLOW_BUILD)/finish/6_final.odb FINAL_DEF=$(FLOW_BUILD)/finish/6_final.def \
+	TRUNK_LEFS="$(TRUNK_LEFS)" TRUNK_INPUT=$(FLOW_BUILD)/finish/6_final.def TRUNK_GATES="$(TRUNK_GATES)" \
+	  TRUNK_LIMIT=0 TRUNK_LIST=$@ $(TRUNK_RUN) >$(@D)/trunk_before.log 2>&1 \
+	  || (tail -20 $(@D)/trunk_before.log; rm -f $@; exit 1)
+	grep "^trunk_report: share\|listed in" $(@D)/trunk_before.log
+
+$(TRUNK_ECO)/6_final.odb: $(TRUNK_ECO)/trunk_list.txt
+	mkdir -p $(@D)
+	rm -f $@ $(@D)/drc.rpt
+	STAGE_OUT=$(@D) FINAL_DB=$(FLOW_BUILD)/finish/6_final.odb TRUNK_LIST=$< \
 	  /usr/bin/time -f "stage trunk eco: %e s wall, %M KB" \
 	  $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/trunk_eco.tcl >$(@D)/trunk_eco.log 2>&1 \
 	  || (tail -30 $(@D)/trunk_eco.log; rm -f $@; exit 1)
@@ -253,10 +261,12 @@ $(3)/inputs.sha: $(1)/6_final.odb FORCE
 	  $$(CORNER_SCRIPTS) flow/views.tcl $$(FUNC_SDC) $$(SHIFT_SDC) $(1)/6_final.odb
 
 # The models are written from an SDC without its driving cells, whose delay
-# would otherwise be counted into every arc of the clock port
+# would otherwise be counted into every arc of the clock port, and with
+# scan_en left free, so that they carry its arcs and those of scan_in
 $(3)/func_undriven.sdc: $(3)/inputs.sha
 	mkdir -p $$(@D)
-	grep -v "^set_driving_cell" $$(FUNC_SDC) >$$@
+	grep -v "^set_driving_cell\|^set_case_analysis 0 \[get_ports scan_en\]" $$(FUNC_SDC) >$$@
+	! grep -q "scan_en\]$$$$" $$@
 
 # The SoC's abstract: supply pins on M9 only, the block closed on M1 to M8
 $(3)/cdef_search.lef: $(3)/cdef_search_SS_aged.lib flow/abstract_lef.py
@@ -285,19 +295,12 @@ endef
 VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(1)/cdef_search_$(corner).lib) $(1)/cdef_search.lef \
   $(1)/port_timing_SS_aged.txt
 
-# Release 1.0's layout (route_10): gds and views
-$(eval $(call LAYOUT_VIEWS,$(FLOW_BUILD)/finish,$(FLOW_BUILD)/gds,$(FLOW_BUILD)/views))
-gds: $(FLOW_BUILD)/gds/cdef_search.gds
-views: $(call VIEW_FILES,$(FLOW_BUILD)/views) $(FLOW_BUILD)/gds/cdef_search.gds
-
-# Release 1.1's layout, the trunk-layer ECO: eco-gds and eco-views
+# The final layout, after the clock trunk stage: gds and views
 $(eval $(call LAYOUT_VIEWS,$(TRUNK_ECO),$(TRUNK_ECO)/gds,$(TRUNK_ECO)/views))
-.PHONY: eco-gds eco-views
-eco-gds: $(TRUNK_ECO)/gds/cdef_search.gds
-eco-views: $(call VIEW_FILES,$(TRUNK_ECO)/views) $(TRUNK_ECO)/gds/cdef_search.gds
+gds: $(TRUNK_ECO)/gds/cdef_search.gds
+views: $(call VIEW_FILES,$(TRUNK_ECO)/views) $(TRUNK_ECO)/gds/cdef_search.gds
 
-# Clock lead of each SRAM over its launching registers on a final layout,
-# by default release 1.1's
+# Clock lead of each SRAM over its launching registers on the final layout
 MEMORY_CLOCKS_DIR ?= $(TRUNK_ECO)
 
 memory-clocks: $(MEMORY_CLOCKS_DIR)/6_final.odb
@@ -322,26 +325,18 @@ memory-clocks-fault: $(MEMORY_CLOCKS_DIR)/6_final.odb
 # Full sign-off of the routed block, with the project's own checks and long
 # simulations beside it. The whole run writes the record of figures; a
 # release compares against it. SIGNOFF_JOBS bounds the sign-off's memory.
-# signoff and release judge release 1.1 (the trunk-layer ECO), whose
-# configuration also holds the ECO to its start; signoff-v1.0 and
-# release-v1.0 judge release 1.0's layout with its own configuration.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_MODE ?= --record
-SIGNOFF_CONFIG ?= signoff/cdef_search_eco.toml
-SIGNOFF_OUT ?= build/signoff/cdef_search_eco
+SIGNOFF_CONFIG ?= signoff/cdef_search.toml
+SIGNOFF_OUT ?= build/signoff/cdef_search
 RELEASE_OUT ?= build/signoff/release
 OWN_CHECKS := check-vt check-utilisation check-trunks check-scan check-reset-x check-views memory-clocks
 FULL_FRAME_TARGETS ?=
-V10_CHECK_VARS := CHECKED_LAYOUT=$(FLOW_BUILD)/finish VIEWS_DIR=$(FLOW_BUILD)/views MEMORY_CLOCKS_DIR=$(FLOW_BUILD)/finish
-V10_VARS := SIGNOFF_CONFIG=signoff/cdef_search.toml SIGNOFF_OUT=build/signoff/cdef_search $(V10_CHECK_VARS)
 
-.PHONY: signoff-run own-checks release ir-shift25 ir-shift25-v1.0 signoff-v1.0 release-v1.0
+.PHONY: signoff-run own-checks release ir-shift25
 
-signoff: eco-gds eco-views
+signoff: gds views
 	$(MAKE) -k -j 2 signoff-run own-checks
-
-signoff-v1.0: gds views
-	$(MAKE) -k -j 2 signoff-run own-checks $(V10_VARS)
 
 # The sign-off command has a line of its own, so that make -n only prints it.
 signoff-run:
@@ -350,11 +345,8 @@ signoff-run:
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS) $(FULL_FRAME_TARGETS)
 
-release: eco-gds eco-views
+release: gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --release --out $(RELEASE_OUT) -j $(SIGNOFF_JOBS)
-
-release-v1.0: gds views
-	$(SIGNOFF) run signoff/cdef_search.toml $(SIGNOFF_VARS) --release --out build/signoff/release_v1.0 -j $(SIGNOFF_JOBS)
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = FLOW_DIR=flow RTL_FILES="$(RTL_FILES)" $(LAYPNR) -threads 1 -exit flow/check_floorplan.tcl
@@ -364,7 +356,8 @@ check-floorplan: $(FLOW_BUILD)/place/3_place.odb
 	  || (grep "^check_floorplan" $(FLOW_BUILD)/place/check_floorplan.log; tail -5 $(FLOW_BUILD)/place/check_floorplan.log; exit 1)
 	grep "^check_floorplan" $(FLOW_BUILD)/place/check_floorplan.log
 
-# Show that the floorplan check fails on a DEF with luma macro table_a0 flipped
+# Show that the floorplan check fails on a DEF with luma macro table_a0
+# flipped, and on one whose outline is wider than the frozen one
 check-floorplan-fault: $(FLOW_BUILD)/place/3_place.odb
 	mkdir -p $(FLOW_BUILD)/fault
 	sed -E '/u_table_a0[.]u_macro fakeram7_256x256/s/[)] FN [+]/) N +/' $(FLOW_BUILD)/place/3_place.def \
@@ -373,6 +366,12 @@ check-floorplan-fault: $(FLOW_BUILD)/place/3_place.odb
 	  echo "check-floorplan-fault: the check passed a flipped macro"; exit 1; fi
 	grep "u_table_a0.*faces west, not east" $(FLOW_BUILD)/fault/check_floorplan.log
 	echo "check-floorplan-fault: the check failed on the flipped macro, as it must"
+	sed -E '/^DIEAREA/s/[)] [(] ([0-9]+) /) ( 1\1 /' $(FLOW_BUILD)/place/3_place.def >$(FLOW_BUILD)/fault/wide.def
+	! cmp -s $(FLOW_BUILD)/place/3_place.def $(FLOW_BUILD)/fault/wide.def
+	if CHECK_DEF=$(FLOW_BUILD)/fault/wide.def $(CHECK_FLOORPLAN) >$(FLOW_BUILD)/fault/check_outline.log 2>&1; then \
+	  echo "check-floorplan-fault: the check passed another outline"; exit 1; fi
+	grep "not the frozen 339.984 x 350.460 um" $(FLOW_BUILD)/fault/check_outline.log
+	echo "check-floorplan-fault: the check failed on another outline, as it must"
 
 # Show that the flow's own checks stop on an unconstrained endpoint, an
 # illegal macro and an unconnected supply pin
@@ -407,20 +406,15 @@ $(FLOW_BUILD)/eqcheck/pass: $(FLOW_BUILD)/eqcheck/inputs.sha
 # from the analysed placement grid: the sign-off's power and IR checks on a
 # variant of the configuration whose feed points signoff/shift_bumps.py
 # draws from the final DEF by the rule of the analysed grid.
-# ir-shift25 runs on release 1.1's layout, ir-shift25-v1.0 on release 1.0's.
 IR_SHIFT_OUT ?= build/signoff/ir_shift25
 IR_SHIFT_DEF ?= $(TRUNK_ECO)/6_final.def
-IR_SHIFT_CONFIG ?= signoff/cdef_search_eco.toml
+IR_SHIFT_CONFIG ?= signoff/cdef_search.toml
 IR_SHIFT_VARIANT = build/signoff/$(basename $(notdir $(IR_SHIFT_CONFIG)))_shift25.toml
-ir-shift25: eco-gds
+ir-shift25: gds
 	mkdir -p build/signoff
 	$(PYTHON) signoff/shift_bumps.py --def $(IR_SHIFT_DEF) --config $(IR_SHIFT_CONFIG) \
 	  --dx 25 --out $(IR_SHIFT_VARIANT)
 	$(SIGNOFF) run $(IR_SHIFT_VARIANT) $(SIGNOFF_VARS) --only ir --out $(IR_SHIFT_OUT) -j $(SIGNOFF_JOBS)
-
-ir-shift25-v1.0: gds
-	$(MAKE) -o gds -o eco-gds ir-shift25 IR_SHIFT_DEF=$(FLOW_BUILD)/finish/6_final.def \
-	  IR_SHIFT_CONFIG=signoff/cdef_search.toml IR_SHIFT_OUT=build/signoff/ir_shift25_v1.0
 
 # Early sign-off of the constraints and taps on the placed design
 early: $(FLOW_BUILD)/place/3_place.odb
