@@ -25,6 +25,17 @@ proc pass {text} {
   puts "check_floorplan: ok $text"
 }
 
+# Check the outline fixed at RTL freeze
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+if {abs($die_width - 339.984) > 0.0005 || abs($die_height - 350.460) > 0.0005
+    || [$die xMin] != 0 || [$die yMin] != 0} {
+  fault [format "outline %.3f x %.3f um at (%.3f, %.3f), not the frozen 339.984 x 350.460 um at the origin" \
+    $die_width $die_height [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}]]
+} else {
+  pass [format "outline %.3f x %.3f um, as frozen" $die_width $die_height]
+}
+
 # Check the settings: utilisation, signal layers, clock trunks, chains
 if {$utilisation != 0.56} {
   fault "settings aim at $utilisation utilisation, not 0.56"

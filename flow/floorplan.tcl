@@ -32,12 +32,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the outline: the height from the macro stacks, the width from the area
+# Lay out the frozen outline and report its starting utilisation
 set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {($cell_area + $macro_area) / $utilisation / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-puts [format "floorplan: cells %.1f um2 (%d flops at scan area), macros %.1f um2, outline %.3f x %.3f um" \
-  $cell_area $flops $macro_area $core_width $core_height]
+set start_utilisation [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2 (%d flops at scan area), macros %.1f um2, outline %.3f x %.3f um, %.2f%% utilisation" \
+  $cell_area $flops $macro_area $core_width $core_height $start_utilisation]
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height] -site $site
 source $platform_dir/openRoad/make_tracks.tcl

@@ -24,10 +24,13 @@ set plain_flop_pattern {DFFHQNx*_ASAP7_75t_*}
 set tap_cell TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFF*_ASAP7_75t_SL SDF* ICG* *_ASAP7_75t_R}
 
-# Floorplan: the outline
+# Floorplan: the outline, fixed at RTL freeze at 56% starting utilisation
+# with the SRAMs. It is given as numbers, so a netlist that differs by a few
+# cells keeps its east edge and pins.
 set utilisation 0.56
 set utilisation_window {52 62}
 set core_rows 1298
+set core_width 339.984
 
 # Floorplan: macros stand in y on multiples of 2.16 um, where the rows
 # (0.27 um) and the M4 tracks of their pins (0.048 um from 0.012) meet. The

@@ -119,6 +119,8 @@ value = "bench_select_cycles - 2200 * bench_superblocks"
 max = 16000
 
 # outline fixed at RTL freeze: 339.984 x 350.460 um, 56% utilisation with the SRAMs
+# (119,150.8 um2; one site column more or less is 18.9 um2)
 [[goal]]
 figure = "die_area_um2"
+min = 119150
 max = 119151
