@@ -186,6 +186,16 @@ set worst [lsort -stride 2 -index 1 -integer -decreasing $off_layer]
 foreach {name length} [lrange $worst 0 19] {
   say [format "off the trunk layers: %-40s %8.2f um" $name [expr {$length / double($dbu)}]]
 }
+# List every such net for the layout's trunk stage, when asked
+set list_file [setting TRUNK_LIST ""]
+if {$list_file ne ""} {
+  set list [open $list_file w]
+  foreach {name length} $worst {
+    puts $list $name
+  }
+  close $list
+  say "[expr {[llength $worst] / 2}] trunk nets with wire off the trunk layers listed in $list_file"
+}
 if {[llength $unrouted]} {
   fail "[llength $unrouted] trunk nets have no routing, such as [lindex $unrouted 0]"
 }
