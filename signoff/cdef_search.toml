@@ -6,12 +6,12 @@ patience = 3
 
 [vars]
 design = "design.json"
-layout = "build/flow/finish/6_final.def"
+layout = "build/flow/trunk_eco/6_final.def"
 
 [files]
 synth = "build/flow/synth/cdef_search.v"
 def = "$layout"
-gds = "build/flow/gds/cdef_search.gds"
+gds = "build/flow/trunk_eco/gds/cdef_search.gds"
 
 # The aged slow corner's Liberty, built by flow/aged_lib.py
 [[corner]]
@@ -150,6 +150,12 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the port and enter only their reset synchronisers"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift mode scan_en switches, and both resets still enter only their reset synchronisers, whose outputs scan_mode holds inactive"
+
 # Selector unit bench, on the selection tables of the reference cases
 [[extra_bench]]
 top = "cdef_selection_tb"
@@ -158,8 +164,8 @@ plusargs = ["+case=1", "+case=2", "+case=3", "+case=135", "+case=391 +passes=1",
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_frame_ctrl.copy_request", "u_ring.copy_ack"]
-reason = "the copy request and its acknowledge are the only handshake bits, and each passes a two-stage cdef_sync into the other domain"
+from = ["u_frame_ctrl.copy_request", "u_ring.copy_ack", "u_ring_reset.u_retime1"]
+reason = "the copy request and its acknowledge are the only handshake bits, and each passes a two-stage cdef_sync into the other domain; the ring's synchronised reset passes one into clk to reset the core's request and copy_taken"
 
 [[crossing]]
 scheme = "qualified"
@@ -171,4 +177,4 @@ reason = "the ring captures the committed set before it raises the acknowledge a
 scheme = "qualified"
 from = ["u_frame_ctrl.status_frames", "u_frame_ctrl.status_sb_cycles", "u_frame_ctrl.status_select_cycles", "u_frame_ctrl.copy_taken"]
 gated_by = ["u_frame_ctrl.copy_request"]
-reason = "the core holds its status and copy_taken stable while its request is high, and the ring captures them only on the synchronised request's edges"
+reason = "the core loads its status only as its request rises and copy_taken only as it falls, neither on the core reset, so both stay stable from the rise of a request until the ring has captured and sampled them on the synchronised request's edges"
