@@ -343,7 +343,7 @@ signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_MODE) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
 
 own-checks:
-	$(MAKE) -k $(OWN_CHECKS) $(FULL_FRAME_TARGETS)
+	$(MAKE) -k $(OWN_CHECKS) $(FULL_FRAME_TARGETS) ci-runs
 
 release: gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --release --out $(RELEASE_OUT) -j $(SIGNOFF_JOBS)
