@@ -265,8 +265,10 @@ loaded with 10 fF. Every port has a register next to its pin.
      - M5
      - ``scan_en``, ``scan_mode``, ``scan_in[16:0]`` in,
        ``scan_out[16:0]`` out
-     - 433 ps (45% of ``clk``), chain 16 on ``ring_clk`` 4.5 ns
-     - 4.5 ns
+     - 433 ps (45% of ``clk``), chain 16 on ``ring_clk`` 4.5 ns;
+       ``scan_en`` and ``scan_mode`` held low
+     - 4.5 ns; ``scan_mode`` held high, ``scan_en`` on ``clk`` and on
+       ``ring_clk`` for chain 16
    * - Supply
      - Top
      - M9
@@ -308,9 +310,10 @@ handshakes see the reset only at rising edges of their clock.
        and two retiming flops each, on ``clk``
      - Second ``clk`` edge after the fall
      - Fourth ``clk`` edge after the rise
-     - Input readies within 42.5 ns (74.4 ns if a copy handshake was
-       under way at the reset), once the ring holds a committed set with
-       enable set
+     - Input readies within 105.4 ns, once the ring holds a committed
+       set with enable set, and within 42.5 ns when ``rst_n`` falls late
+       enough in a frame or stays low for at least 65.8 ns (Interface,
+       Resets)
    * - ``ring_rst_n``
      - ``u_ring_reset``, one stage and two retiming flops, on
        ``ring_clk``
@@ -337,8 +340,9 @@ At power-up you can use this order:
 A core reset alone abandons the current frame. Its preset list is cut off
 without ``preset_last``, and the next list starts with ``preset_first``,
 so the receiver must drop an unfinished list when ``preset_first``
-arrives. The producers must restart with a first-flagged beat, because
-the engine discards beats until both ports present one. A ring reset
+arrives. Both producers must restart with the first beat of the same
+frame, because the engine pairs first beats by their flags alone and
+discards other beats until both ports present one. A ring reset
 alone returns the ring's registers to their defaults and clears the
 commit, while the core goes on with its last copy. The master must commit
 again before the core takes a new configuration.

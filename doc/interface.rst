@@ -184,7 +184,9 @@ low. Because ready is a register, the port raises it only for a beat
 that it has already seen at its input, so each discarded beat takes at
 least two cycles. The port then lowers ready for the next beat until it
 has seen it, so a first beat is never taken by accident. Discarding, like
-the start of a frame, needs a configuration copy with enable set.
+the start of a frame, needs a configuration copy with enable set and a
+copy handshake completed since the last core reset or the last preset
+beat.
 
 .. list-table::
    :header-rows: 1
@@ -273,11 +275,12 @@ bytes from each idle cycle on:
 
    * - Input since the last idle cycle
      - Result
-   * - Three bytes
+   * - Three bytes, or the first three of a longer run
      - A packet, passed on or served as described below
    * - One or two bytes
-     - Passed on as they came, with byte 0 handled as usual, and never
-       served
+     - Passed on as they came, with byte 0 changed as a packet's would be
+       (done set at hop count zero, the hop count less one above it), and
+       never served
    * - Bytes after the third
      - Passed on unchanged, and never served
 
@@ -309,15 +312,16 @@ A packet is three bytes:
      - Data
 
 ``ring_out_data`` holds the last byte passed on while
-``ring_out_valid`` is low, and reads zero after a ring reset until the
-next byte.
+``ring_out_valid`` is low, and reads zero from the third rising edge of
+``ring_clk`` after ``ring_rst_n`` falls until the next byte.
 
 A node passes a packet with done set unchanged. A packet with done clear
 and a hop count above zero is passed on with the hop count less one. A
 packet with done clear and a hop count of zero is served by the node: it
 leaves with done set, byte 1 unchanged, and byte 2 replaced by the
 register's value after the access (for a write, the value written,
-masked to the register's width; for an unknown address, zero).
+masked to the register's width; for a write to a read-only register,
+which changes nothing, its value; for an unknown address, zero).
 
 Registers
 ---------
@@ -408,11 +412,16 @@ set.
 
 FRAMES, SB_CYCLES and SELECT_CYCLES are carried from the core with every
 request handshake, whether or not it copies a set, so they are updated
-while the core is idle between frames. They read zero from a ring reset
-until the core's next request handshake. While the core is idle, that
-handshake comes within one handshake time of the release, even when no
-set has been committed since the reset. During a frame the core makes
-no request, so they read zero until the frame's last preset beat.
+while the core is idle between frames, by handshakes at most six
+``ring_clk`` periods and six ``clk`` cycles (65.8 ns) apart. They read
+zero from a ring reset until the core's next request handshake. While
+the core is idle, that handshake comes within six ``ring_clk`` periods
+and three ``clk`` cycles (62.9 ns) of the release of ``ring_rst_n``,
+even when no set has been committed since the reset. A handshake under
+way as a frame starts still completes and may refresh FRAMES, SB_CYCLES
+and SELECT_CYCLES, but its set is not taken and it does not set STATUS
+bit 2. After that the core makes no request until the frame's last
+preset beat.
 
 The reset values describe 1920x1080 (240 by 135 in 8-pixel units,
 510 superblocks). A commit is refused when ``W/8`` or ``H/8`` is zero or
@@ -439,10 +448,13 @@ applies from frame ``N + 1``, even when both producers already offer the
 first beats of ``N + 1`` as ``N`` ends. A commit with enable clear stops
 the engine at the next frame boundary, and the input readies stay low.
 
-The copy between frames takes about 30 core cycles when the committed
-set is unchanged (one handshake) and about 100 core cycles when it has
-changed, because a changed set is taken by the second handshake and the
-ports then wait four more cycles.
+After the transfer of a frame's last preset beat, a port raises its
+ready for a waiting first beat within three ``ring_clk`` periods and six
+``clk`` cycles (35.8 ns) when the committed set is unchanged, because one
+handshake takes it. When the set has changed, the ready rises within nine
+``ring_clk`` periods and 16 ``clk`` cycles (105.4 ns), because a changed
+set is taken by the second handshake and the ports then wait four more
+cycles.
 
 Resets
 ------
@@ -468,7 +480,10 @@ Core reset (``rst_n``) alone:
   from a whole one.
 - ``recon_ready``, ``source_ready`` and ``preset_valid`` are low from the
   second rising edge of ``clk`` after ``rst_n`` falls until after it is
-  released. The ring and its registers are not affected.
+  released. The ring and its registers are not affected. The core clears
+  its frame count and cycle figures, so the first request handshake that
+  it raises after the reset brings zeros into FRAMES, SB_CYCLES and
+  SELECT_CYCLES.
 - The core's reset ends just after the fourth rising edge of ``clk``
   after ``rst_n`` rises. The core then requests the committed set and keeps both
   input readies low until it holds one with enable set. It then discards
@@ -500,11 +515,14 @@ First cycle after a core reset ends: the input readies and
 ``preset_valid`` are low, so a beat presented there is not transferred.
 When the ring already holds a committed set with enable set, a port
 raises its ready for a waiting beat within three ``ring_clk`` periods
-and 13 ``clk`` cycles of the release of ``rst_n`` (42.5 ns) when no copy
-handshake was in progress at the reset. Otherwise the acknowledge of
-that handshake must fall first, and the ready rises within six
-``ring_clk`` periods and 15 ``clk`` cycles (74.4 ns). The Specification
-document derives both bounds under Clocks, resets and modes.
+and 13 ``clk`` cycles of the release of ``rst_n`` (42.5 ns) when
+``rst_n`` falls in a frame, at least six ``ring_clk`` periods and six
+``clk`` cycles (65.8 ns) after its first beats are transferred and before
+the edge that transfers its last preset beat, or when ``rst_n`` stays
+low for at least that time. Otherwise a copy handshake can be under way,
+which completes first, and the ready rises within nine ``ring_clk``
+periods and 16 ``clk`` cycles (105.4 ns). The Specification document
+derives both bounds under Clocks, resets and modes.
 
 Where requests meet
 -------------------
@@ -564,8 +582,8 @@ engine counts, and reports in SB_CYCLES and SELECT_CYCLES, are:
      - ``26000 * 16 / LANES``
    * - ``select_cycles``
      - Cycles from the last error-table row of a frame to the transfer of
-       its last preset beat, with ``preset_ready`` high
-     - ``2200 * N + 16000``
+       its last preset beat, stalled cycles included
+     - ``2200 * N + 16000``, with ``preset_ready`` high
 
 A frame is complete when its last preset beat is transferred. Both
 counters start afresh with each frame. A testbench can check them

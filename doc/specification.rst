@@ -487,7 +487,10 @@ The two clocks are asynchronous to each other. Maximum transition is
 90 ps on data nets and 50 ps on clock nets at every corner. In ``shift``
 both clocks run at 100 MHz and every port has 4.5 ns in and out.
 ``scan_mode`` is high in test and holds both synchronised resets
-inactive, and ``scan_en`` is the shift enable.
+inactive, and ``scan_en`` is the shift enable. ``func`` holds both low.
+``shift`` holds only ``scan_mode``, and times ``scan_en`` against its
+4.5 ns budget on ``clk`` into the core's registers and on ``ring_clk``
+into the ring's, so both the shift and the capture paths are timed there.
 
 The core uses synchronous resets, because the scan flops of ASAP7 have
 no asynchronous reset. Each reset port passes an asynchronous-assert,
@@ -581,19 +584,32 @@ The error tables stay on ``clk``, because the datapath writes them and
 the selector reads them.
 
 The configuration crosses from ``ring_clk`` to ``clk``, and the status
-back, by a request and acknowledge handshake. Only the request and the
-acknowledge pass two-stage synchronisers (``cdef_sync``). The core
-raises its request while idle, the ring captures the committed set and
-the core's status into transfer registers and raises the acknowledge,
-and the core copies the set after the acknowledge has passed its
-synchroniser. The data buses are stable whenever they are read, and the
-constraints give them a maximum delay in place of a false path. After
-each frame's last preset beat the core requests a fresh copy, and it
-takes no first beat of the next frame until that copy has arrived, so a
-set committed during frame ``N`` applies from frame ``N + 1``. A copy
-takes one handshake when the set is unchanged, about 30 core cycles, and
-two handshakes and four settling cycles when it has changed, about 100
-core cycles.
+back, by a request and acknowledge handshake. The request, the
+acknowledge and the ring's synchronised reset are the only signals that
+pass two-stage synchronisers (``cdef_sync``), the reset through
+``u_ring_reset_sync`` inside ``cdef_frame_ctrl``. The core raises its
+request while idle, the ring captures the committed set and the core's
+status into transfer registers and raises the acknowledge, and the core
+copies the set after the acknowledge has passed its synchroniser. The
+data buses are stable whenever they are read, and the constraints give
+them a maximum delay in place of a false path. After each frame's last
+preset beat the core requests a fresh copy, and it takes no first beat
+of the next frame until that copy has arrived, so a set committed during
+frame ``N`` applies from frame ``N + 1``. A copy takes one handshake
+when the set is unchanged, and two handshakes and four settling cycles
+when it has changed (Interface, Configuration copy gives the times).
+
+``copy_request`` and ``copy_taken`` are cleared by the ring reset, not
+by the core reset. The ring's synchronised reset passes
+``u_ring_reset_sync`` and clears them at the third ``clk`` edge after it
+reaches the ring. The core reset only blocks a new request and the take
+of a set (``request_raise`` and ``copy_ready`` include it), so a request
+under way at a core reset completes normally, but its set is not taken
+and it does not set STATUS bit 2. The status registers have no reset and
+load only as a request rises. The status bus therefore stays unchanged
+from the rise of a request until the ring has captured it or can no
+longer do so, and ``copy_taken``, which changes as the request falls,
+stays unchanged until the ring has sampled it, across a core reset.
 
 The first copy after a core reset decides when the ports can raise their
 readies. The table below counts its stages from the rising edge of
@@ -602,7 +618,9 @@ signal that crosses to the other clock is sampled at that clock's next
 rising edge, at most one of its periods later, and the count includes
 the edge that a synchroniser may miss. The copied set always differs
 from the core's reset copy, because that copy has enable clear, so the
-ports always wait the four settling cycles.
+ports always wait the four settling cycles. A handshake is in progress
+at the release when the core raised its request before the reset reached
+it and has not yet seen the acknowledge of that request fall.
 
 .. list-table::
    :header-rows: 1
@@ -616,17 +634,30 @@ ports always wait the four settling cycles.
        (``request_raise``)
      - 5 ``clk``
      - none
-   * - The request falls in reset, at the fourth edge at the latest
+   * - A request can still rise at the second edge after ``rst_n``
+       falls, where the reset reaches the core, and it stands through
+       the reset. With ``rst_n`` low for less than a cycle, that edge is
+       the second of the count
      - none
-     - 4 ``clk``
+     - 2 ``clk``
+   * - ``cdef_ring`` passes the request through ``u_request_sync``, and
+       at its third edge captures the set and the status and raises the
+       acknowledge
+     - none
+     - 3 ``ring_clk``
+   * - The core passes the acknowledge through ``u_ack_sync``, which is
+       left out of the core reset, and drops the request at the next
+       edge (``request_done``). The core reset has cleared
+       ``request_clean``, so the set is not taken
+     - none
+     - 3 ``clk``
    * - ``cdef_ring`` passes the low request through ``u_request_sync``
        and drops the acknowledge at its third edge
        (``copy_ack <= request_sync``)
      - none
      - 3 ``ring_clk``
-   * - The core sees the low acknowledge through ``u_ack_sync``, which
-       is left out of the core reset, and raises the request at the
-       next edge
+   * - The core sees the low acknowledge through ``u_ack_sync`` and,
+       its reset having ended, raises the request at the next edge
      - none
      - 3 ``clk``
    * - ``cdef_ring`` passes the request through ``u_request_sync``, and
@@ -647,7 +678,7 @@ ports always wait the four settling cycles.
      - 1 ``clk``
    * - Total
      - 3 ``ring_clk`` and 13 ``clk``, 42.5 ns
-     - 6 ``ring_clk`` and 15 ``clk``, 74.4 ns
+     - 9 ``ring_clk`` and 16 ``clk``, 105.4 ns
 
 Scan
 ----
@@ -722,7 +753,8 @@ First floorplan
 
 The outline is a rectangle at 56% utilisation, macros included. It is
 fixed at RTL freeze from the cell area of the scan netlist, with every
-flop at its ``SDFH`` area, and it changes after that only with the RTL. The figures
+flop at its ``SDFH`` area. The flow then lays it out as numbers, so a
+netlist that differs by a few cells keeps its edges and pins. The figures
 below are the first estimate, and the macro sizes come from the SRAM
 abstracts.
 
@@ -825,6 +857,11 @@ width of 339.981 um, rounded up to the site grid of 0.054 um:
      - 15,715.6 um2
    * - Utilisation at the outline
      - 56.0%
+
+The floorplan lays out this outline as given in ``flow/settings.tcl``
+and reports the utilisation that the current netlist has at it, and the
+floorplan check fails on any other outline. The RTL of ``route_11``
+reads 56.02% there.
 
 The bands keep the plan's input buffer column of 17 um. Each table pair
 is 91.5 um wide, two macro columns of 33.25 um and a channel of 25 um,
