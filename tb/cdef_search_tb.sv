@@ -655,11 +655,13 @@ module cdef_search_tb;
   endtask
 
   // Bound the readies after a core reset
-  // The bound is three ring_clk periods and 13 core cycles with no copy
-  // handshake in flight, and six and 15 when the acknowledge must fall first.
+  // The bound is three ring_clk periods and 13 core cycles when rst_n falls in
+  // a frame, at least 65.8 ns after its first beats and before its last preset
+  // beat, or stays low that long. Otherwise a copy handshake can be under way
+  // and completes first, and the bound is nine ring_clk periods and 16 cycles.
   function automatic real copy_ready_ns(input bit handshake_in_flight);
     if (handshake_in_flight) begin
-      return 6.0 * RING_PERIOD_NS + 15.0 * period_ns;
+      return 9.0 * RING_PERIOD_NS + 16.0 * period_ns;
     end
     return 3.0 * RING_PERIOD_NS + 13.0 * period_ns;
   endfunction
@@ -686,8 +688,9 @@ module cdef_search_tb;
   endtask
 
   // Time the first copy after a core reset
-  // The core reset falls during a frame, so no handshake is in flight and the
-  // first copy takes a single request and acknowledge.
+  // The core reset falls in a frame, well after its first beats and before its
+  // last preset beat, so no handshake is in flight and the first copy takes a
+  // single request and acknowledge.
   task automatic check_ready_delay();
     int waited;
     waited = 0;
