@@ -237,6 +237,40 @@ $(TRUNK_ECO)/6_final.odb: $(TRUNK_ECO)/trunk_list.txt
 	grep -h "^released:\|^trunk_eco:\|^stage" $(@D)/report_released.log $(@D)/report_trunk_eco.log
 	cat $(@D)/compare.txt
 
+# SRAM clock stage: each SRAM whose clock leads its launching registers by
+# less than 20 ps loses one buffer of its own branch, and the stage routes
+# the joined nets again, fills the sites left empty and gives every lead.
+# Its database is the final layout.
+MEMORY_ECO := $(FLOW_BUILD)/memory_eco
+FINAL_LAYOUT := $(MEMORY_ECO)
+
+.PHONY: memory-eco
+memory-eco: $(MEMORY_ECO)/6_final.odb
+
+$(MEMORY_ECO)/inputs.sha: $(TRUNK_ECO)/6_final.odb FORCE
+	@$(STAMP) $@ -s "$$($(LAYPNR) -version 2>&1 | head -1)" -s "threads $(ROUTE_THREADS)" \
+	  $(CORNER_SCRIPTS) flow/memory_eco.tcl flow/report_routed.tcl flow/compare_layouts.py \
+	  $(FUNC_SDC) $(SHIFT_SDC) $(TRUNK_ECO)/6_final.odb $(TRUNK_ECO)/6_final.def
+
+$(MEMORY_ECO)/6_final.odb: $(MEMORY_ECO)/inputs.sha
+	mkdir -p $(@D)
+	rm -f $@ $(@D)/drc.rpt
+	STAGE_OUT=$(@D) FINAL_DB=$(TRUNK_ECO)/6_final.odb \
+	  /usr/bin/time -f "stage memory eco: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/memory_eco.tcl >$(@D)/memory_eco.log 2>&1 \
+	  || (tail -30 $(@D)/memory_eco.log; rm -f $@; exit 1)
+	$(LOG_CHECK) $(@D)/memory_eco.log
+	STAGE_OUT=$(@D) REPORT_DB=$@ REPORT_LABEL=memory_eco \
+	  /usr/bin/time -f "stage memory eco report: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/report_routed.tcl >$(@D)/report_memory_eco.log 2>&1 \
+	  || (tail -30 $(@D)/report_memory_eco.log; rm -f $@; exit 1)
+	$(LOG_CHECK) $(@D)/report_memory_eco.log || (rm -f $@; exit 1)
+	$(PYTHON) flow/compare_layouts.py $(TRUNK_ECO)/6_final.def $(@D)/6_final.def >$(@D)/compare.txt \
+	  || (cat $(@D)/compare.txt; rm -f $@; exit 1)
+	grep -h "^memory_eco\|^stage" $(@D)/memory_eco.log
+	grep -h "^memory_eco:\|^stage" $(@D)/report_memory_eco.log
+	cat $(@D)/compare.txt
+
 # GDS merge, the layout picture and the hand-off views of a final layout:
 # $(1) the folder of its database, $(2) the folder of the GDS, $(3) the
 # folder of the views. Each timing corner's views come from a session of
@@ -295,13 +329,13 @@ endef
 VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(1)/cdef_search_$(corner).lib) $(1)/cdef_search.lef \
   $(1)/port_timing_SS_aged.txt
 
-# The final layout, after the clock trunk stage: gds and views
-$(eval $(call LAYOUT_VIEWS,$(TRUNK_ECO),$(TRUNK_ECO)/gds,$(TRUNK_ECO)/views))
-gds: $(TRUNK_ECO)/gds/cdef_search.gds
-views: $(call VIEW_FILES,$(TRUNK_ECO)/views) $(TRUNK_ECO)/gds/cdef_search.gds
+# The final layout, after the SRAM clock stage: gds and views
+$(eval $(call LAYOUT_VIEWS,$(FINAL_LAYOUT),$(FINAL_LAYOUT)/gds,$(FINAL_LAYOUT)/views))
+gds: $(FINAL_LAYOUT)/gds/cdef_search.gds
+views: $(call VIEW_FILES,$(FINAL_LAYOUT)/views) $(FINAL_LAYOUT)/gds/cdef_search.gds
 
 # Clock lead of each SRAM over its launching registers on the final layout
-MEMORY_CLOCKS_DIR ?= $(TRUNK_ECO)
+MEMORY_CLOCKS_DIR ?= $(FINAL_LAYOUT)
 
 memory-clocks: $(MEMORY_CLOCKS_DIR)/6_final.odb
 	STAGE_OUT=$(MEMORY_CLOCKS_DIR) REPORT_DB=$< REPORT_OUT=$(MEMORY_CLOCKS_DIR)/memory_clocks.txt \
@@ -407,7 +441,7 @@ $(FLOW_BUILD)/eqcheck/pass: $(FLOW_BUILD)/eqcheck/inputs.sha
 # variant of the configuration whose feed points signoff/shift_bumps.py
 # draws from the final DEF by the rule of the analysed grid.
 IR_SHIFT_OUT ?= build/signoff/ir_shift25
-IR_SHIFT_DEF ?= $(TRUNK_ECO)/6_final.def
+IR_SHIFT_DEF ?= $(FINAL_LAYOUT)/6_final.def
 IR_SHIFT_CONFIG ?= signoff/cdef_search.toml
 IR_SHIFT_VARIANT = build/signoff/$(basename $(notdir $(IR_SHIFT_CONFIG)))_shift25.toml
 ir-shift25: gds
