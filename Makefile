@@ -28,7 +28,7 @@ $(WIDE_CASES)/tall/expect.hex: tests/cases/make_wide_frames.py model/make_cases.
 	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(PYTHON) tests/cases/make_wide_frames.py --out $(WIDE_CASES)
 
 # Layout picture of the final DEF: standard cells shaded by class, SRAMs on top
-PICTURE_DEF ?= $(TRUNK_ECO)/6_final.def
+PICTURE_DEF ?= $(FINAL_LAYOUT)/6_final.def
 .PHONY: picture
 picture: $(FLOW_BUILD)/gds/layout_cells.png
 
