@@ -10,22 +10,17 @@ document gives what is seen at the ports and registers, and the
 specification gives the design and its physical plan. These notes give
 what you need to place, connect, time and test the two instances.
 
-The figures below come from the final layout of release 1.1,
-``trunk_eco_1``, and its sign-off run ``signoff_9``, unless a figure
-names another run. ``trunk_eco_1`` is release 1.0's layout ``route_10``
-with four clock trunk nets routed again on M6 and M7; it has the same
-cells in the same places, the same netlist and the same supply grid. Figures
+The figures below come from the final layout ``route_11`` and its
+sign-off run ``signoff_10``, unless a figure names another run. Figures
 that rest on the SRAM abstracts are estimates, as the last section
 explains.
 
 Hand-off views
 --------------
 
-``make eco-views`` writes every view from the final layout of release
-1.1 into ``build/flow/trunk_eco/views``, and ``make check-views`` checks
-that they agree (see the design checks document). ``make views`` writes
-release 1.0's views into ``build/flow/views``. The LEF abstract and the
-netlist of the two releases are identical.
+``make views`` writes every view from the final layout into
+``build/flow/memory_eco/views``, and ``make check-views`` checks that they
+agree (see the design checks document).
 
 .. list-table::
    :header-rows: 1
@@ -40,14 +35,15 @@ netlist of the two releases are identical.
        edge), the supply pins ``VDD`` and ``VSS`` as their M9 straps only,
        and obstructions over the whole block on M1 to M8
    * - GDS
-     - ``build/flow/trunk_eco/gds/cdef_search.gds``
+     - ``build/flow/memory_eco/gds/cdef_search.gds``
      - The routed layout. The SRAMs stand in it as empty cells, to be
        merged as described under SRAM layouts
    * - Liberty
      - ``cdef_search_SS_aged.lib``, ``cdef_search_TT.lib``,
        ``cdef_search_FF.lib``
      - Timing model at each corner, with the insertion delay of both
-       clocks. ``SS_aged`` is the kit's SS library aged by the project
+       clocks and the arcs of ``scan_en``. ``SS_aged`` is the kit's SS
+       library aged by the project
    * - Netlist
      - ``cdef_search.v``
      - The routed netlist with its scan chains
@@ -72,13 +68,15 @@ transition of 0 ps and the 10 fF load. It allows 10 ps between the two.
 Setup and hold at the inputs agree within 0.1 ps. The clock-to-output
 arcs leave out the 5% derate (see Ports and budgets), so the check
 divides the layout's arrival by the derate first. What remains is up to
-4.4 ps on the ``route_3`` views and 5.9 ps (``scan_out[3]``) on the
-``route_10`` views, and was not traced further. The ECO of release 1.1
-leaves it as it was: 5.85 ps at ``scan_out[3]`` on the ``trunk_eco_1``
-views. The model's loads of
-5.76 and 46.08 fF on either side of the 10 fF load are the likely
-source. The tolerance of 10 ps leaves room for that, and is a fifth of
-the 50 ps by which the check's fault target moves an arc.
+0.88 ps (``preset_data[23]``) on the views of ``route_11``. The
+tolerance of 10 ps is a fifth of the 50 ps by which the check's fault
+target moves an arc. The models are written with ``scan_en`` free, so
+they carry its setup and hold arcs against ``clk``, about 1.15 ns and
+0.29 ns at ``SS_aged``. ``scan_en`` therefore cannot switch within a
+functional cycle, and ``func`` holds it low. The models also hold arcs
+of ``scan_en`` against ``ring_clk``, for chain 16, which the check does
+not compare, because the SDC of the models gives ``scan_en`` a budget on
+``clk`` alone.
 
 Placement and supply
 --------------------
@@ -168,8 +166,7 @@ south-edge pin and drives its own tree inside the block. You balance
 ``clk`` and ``ring_clk`` to each instance from the insertion delay in its
 Liberty model. The table gives the earliest and latest arrival at the
 block's registers for a rising clock with a transition of 0 ps at the
-pin, from the Liberty views of ``trunk_eco_1``. They differ from those
-of ``route_10`` by at most 0.01 ps.
+pin, from the Liberty views of ``route_11``.
 
 .. list-table::
    :header-rows: 1
@@ -180,20 +177,20 @@ of ``route_10`` by at most 0.01 ps.
      - ``ring_clk`` min (ps)
      - ``ring_clk`` max (ps)
    * - ``SS_aged``
-     - 340.5
-     - 468.8
-     - 98.4
-     - 107.4
+     - 310.9
+     - 485.3
+     - 132.6
+     - 142.7
    * - ``TT``
-     - 245.7
-     - 329.4
-     - 68.8
-     - 77.0
+     - 224.0
+     - 341.7
+     - 93.3
+     - 99.8
    * - ``FF``
-     - 204.8
-     - 269.4
-     - 55.8
-     - 63.8
+     - 187.0
+     - 279.3
+     - 76.0
+     - 81.0
 
 At ``SS_aged`` both delays grow by about 20 ps at a pin transition of
 90 ps. Keep the transition at both
@@ -380,7 +377,7 @@ the quiet time after a reset applies to the whole chain, and a node in
 reset passes no bytes to the nodes behind it.
 
 Time the wires between the instances from the Liberty models. In the
-``SS_aged`` model of ``trunk_eco_1`` the ring outputs switch 0.22 to 0.49 ns
+``SS_aged`` model of ``route_11`` the ring outputs switch 0.28 to 0.58 ns
 after the ``ring_clk`` edge at the pin, over the model's tables of clock
 slew and output load, far inside the 10 ns period.
 
@@ -390,7 +387,8 @@ Scan
 Each instance has 17 scan chains. Every flop is a scan flop except those
 of the synchronisers. Shift with ``scan_mode`` and ``scan_en`` high and
 both clocks at 100 MHz, and capture with ``scan_en`` low and
-``scan_mode`` high.
+``scan_mode`` high, also at 100 MHz. ``scan_en`` has 4.5 ns on each
+clock in ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -398,11 +396,11 @@ both clocks at 100 MHz, and capture with ``scan_en`` low and
    * - Chains
      - Ports
      - Clock
-     - Flops per chain (placement of ``route_3`` and ``route_10``)
+     - Flops per chain (placement of ``route_11``)
    * - 0 to 15
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk``
-     - 1,301 (chains 0, 4 and 14) or 1,302
+     - 1,301 (chain 0) or 1,302
    * - 16
      - ``scan_in[16]``, ``scan_out[16]``
      - ``ring_clk``

@@ -735,7 +735,9 @@ registers that launch its inputs, so that hold costs few buffers. The
 clock tree stage aims at 60 ps, because routing made the SRAM branches
 3 to 34 ps later than that stage's estimate in run ``route_3``. After
 routing every lead must be above zero and their mean within 15 ps of
-50 ps. Each
+50 ps. The ECO's slew round can split an SRAM branch and make it later,
+so a last stage takes one buffer out of the branch of each SRAM that
+leads by less than 20 ps. Each
 of the 256 write-bus nets is padded once at its driver, ahead of its
 fan-out to 16 macros.
 
