@@ -58,13 +58,14 @@ set core_outputs [get_ports {recon_ready source_ready preset_valid preset_first 
 set_input_delay {*}$outside -max 4500 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 # scan_en also enables the ring's chain, so it has the same budget against
-# ring_clk. Each clock times it only into its own domain: a path from the
-# budget of one clock to a register of the other is a false path, because
-# the same path is timed against the other clock's budget.
+# ring_clk. A path from the budget of one clock to a register of the other
+# would fall under the crossings' one-core-period bound below, which the
+# 4.5 ns budget alone breaks. It is bounded by a shift period instead, since
+# the budget of its own clock times the same path as a register path.
 set_input_delay {*}$ring_outside -max 4500 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay 10000 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay 10000 -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 set_output_delay {*}$outside -max 4500 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
