@@ -150,6 +150,17 @@ in mode ``func``. Placed runs use ideal clocks.
      - not run (no global route)
      - 0
      - as ``route_10``; 8,897 hold buffers, none added
+   * - ``route_11``
+     - 18bb95c
+     - detailed route, ECO, fill, trunk and SRAM clock stages, GDS;
+       whole sign-off ``signoff_10`` (FAIL on the port skew of ``clk``)
+     - +21.1 (+24.7 by sign-off)
+     - 0
+     - +11.4 at ``FF`` (+12.3 by sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - 60.58% of 119,151 um2; 9,604 hold buffers (4,306 tree, 877
+       global route, 4,421 ECO)
 
 ``route_10.rst`` records ``route_4`` to ``route_10``. ``lanes.rst``
 records how ``LANES`` was set. The ``signoff_*.txt`` files
@@ -171,3 +182,13 @@ with the same figures. ``ir_shift25.txt`` holds the IR drop of ``route_10`` with
 instance moved by 25 um in x (both rails within 2.5%, ``VDD`` at
 2.33%). ``sim_1.rst`` records the directed
 reset runs, the full frame and the 16-lane workload.
+
+``route_11.rst`` records the layout of the RTL with the front end's
+8-bit superblock counts and the frame control's handshake out of the core
+reset, with ``scan_en`` timed in shift mode and the outline given as
+numbers, and its trunk and SRAM clock stages. ``signoff_10`` is its whole
+sign-off with the record, on a clean checkout of commit 0638cf4: every
+check passed but the port skew of ``clk`` (80.3 ps against 48.1 ps at
+``SS_aged``), which stands on the pending list. It rewrote the rows of
+``cdef_search`` in ``signoff.csv``. ``ir_shift25_r11.txt`` holds the IR
+drop of ``route_11`` with the bumps of an instance moved by 25 um.
