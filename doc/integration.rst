@@ -118,8 +118,8 @@ and ``S`` put the ``VSS`` bumps on other straps than those analysed, and
 the rotations turn the straps across the bump columns. An instance moved
 by 25 um in x (origin x = Xv - 43.75 + 50m um, in either orientation)
 still finds a strap under every bump, but ``VDD`` then has six bump
-columns instead of seven. Its drop rises to 2.33%, which leaves the SoC
-1.2 mV (table below), so use that position only where the SoC's grid is
+columns instead of seven. Its drop rises to 2.46%, which leaves the SoC
+0.3 mV (table below), so use that position only where the SoC's grid is
 shown to drop less between the bump and the strap. The origin must
 also lie on the SoC's own placement grid for macros, so choose the bump
 grid with both in view. The bump pitch of 50 um must be confirmed by the
@@ -134,22 +134,22 @@ straps and of the block itself add, so the SoC has what the block leaves.
 
    * - Rail
      - Limit
-     - Block, ``signoff_9`` (estimate)
+     - Block, ``signoff_10`` (estimate)
      - Left for the SoC's grid
-     - Moved 25 um in x, ``ir_shift25_eco`` (estimate)
+     - Moved 25 um in x, ``ir_shift25_r11`` (estimate)
      - Left for the SoC's grid when moved
    * - ``VDD``
      - 2.5% (17.5 mV)
-     - 1.62% (11.3 mV)
-     - 0.88% (6.2 mV)
-     - 2.33% (16.3 mV)
-     - 0.17% (1.2 mV)
+     - 1.54% (10.8 mV)
+     - 0.96% (6.7 mV)
+     - 2.46% (17.2 mV)
+     - 0.04% (0.3 mV)
    * - ``VSS``
      - 2.5% (17.5 mV)
-     - 1.96% (13.8 mV)
-     - 0.54% (3.7 mV)
-     - 2.00% (14.0 mV)
-     - 0.50% (3.5 mV)
+     - 1.84% (12.9 mV)
+     - 0.66% (4.6 mV)
+     - 1.90% (13.3 mV)
+     - 0.60% (4.2 mV)
 
 With the instance moved, the worst ``VDD`` drop lies at the west edge
 (x = 0.2 um), 43.75 um from the nearest bump column instead of 18.75 um.
@@ -419,7 +419,7 @@ Power
 -----
 
 One instance draws 195.1 mW at ``TT`` on the sign-off workload in
-``signoff_9`` (an estimate), so the two draw about 390 mW. The figure includes every
+``signoff_10`` (an estimate), so the two draw about 390 mW. The figure includes every
 SRAM at its assumed full-access power (5 mW for each of the sixteen
 256x256, 3 mW for each of the four 256x128 and 1.5 mW for each of the two
 256x32 macros). The activity comes from a simulation without cell
@@ -462,5 +462,5 @@ figure that rests on them is an estimate:
 - the power of an instance,
 - the macro area.
 
-The DRC and LVS of ``signoff_9`` took the SRAMs as black boxes with their
+The DRC and LVS of ``signoff_10`` took the SRAMs as black boxes with their
 LEF pins, so the merged GDS must be checked again at the SoC.
