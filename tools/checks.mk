@@ -14,7 +14,7 @@ MEMORY_LEFS := $(foreach memory,fakeram7_256x256 fakeram_256x128 fakeram7_256x32
 MEMORY_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv tb/models/fakeram7_256x32.sv
 
 # The layout judged is the final one, after the SRAM clock stage
-CHECKED_LAYOUT ?= build/flow/memory_eco
+CHECKED_LAYOUT ?= build/flow/port_eco
 VT_INPUT ?= $(CHECKED_LAYOUT)/6_final.def
 UTILISATION_DEF ?= build/flow/place/3_place.def
 UTILISATION_LEFS ?= $(CELL_LEFS) $(MEMORY_LEFS)

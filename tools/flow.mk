@@ -240,9 +240,7 @@ $(TRUNK_ECO)/6_final.odb: $(TRUNK_ECO)/trunk_list.txt
 # SRAM clock stage: each SRAM whose clock leads its launching registers by
 # less than 20 ps loses one buffer of its own branch, and the stage routes
 # the joined nets again, fills the sites left empty and gives every lead.
-# Its database is the final layout.
 MEMORY_ECO := $(FLOW_BUILD)/memory_eco
-FINAL_LAYOUT := $(MEMORY_ECO)
 
 .PHONY: memory-eco
 memory-eco: $(MEMORY_ECO)/6_final.odb
@@ -269,6 +267,51 @@ $(MEMORY_ECO)/6_final.odb: $(MEMORY_ECO)/inputs.sha
 	  || (cat $(@D)/compare.txt; rm -f $@; exit 1)
 	grep -h "^memory_eco\|^stage" $(@D)/memory_eco.log
 	grep -h "^memory_eco:\|^stage" $(@D)/report_memory_eco.log
+	cat $(@D)/compare.txt
+
+# Port register clock stage: each port register of clk more than 30 ps
+# later than their mean at the slow corner loses single-load level buffers
+# of its own branch, and the stage routes the joined nets again. One ECO
+# round then repairs hold, as the registers pulled early launch earlier, and
+# the finish script fills the rows. Its database is the final layout.
+PORT_ECO := $(FLOW_BUILD)/port_eco
+FINAL_LAYOUT := $(PORT_ECO)
+
+.PHONY: port-eco
+port-eco: $(PORT_ECO)/6_final.odb
+
+$(PORT_ECO)/inputs.sha: $(MEMORY_ECO)/6_final.odb FORCE
+	@$(STAMP) $@ -s "$$($(LAYPNR) -version 2>&1 | head -1)" -s "threads $(ROUTE_THREADS)" \
+	  $(CORNER_SCRIPTS) flow/port_eco.tcl flow/eco.tcl flow/finish.tcl flow/report_routed.tcl \
+	  flow/compare_layouts.py $(FUNC_SDC) $(SHIFT_SDC) $(MEMORY_ECO)/6_final.odb $(MEMORY_ECO)/6_final.def
+
+$(PORT_ECO)/6_final.odb: $(PORT_ECO)/inputs.sha
+	mkdir -p $(@D)
+	rm -f $@ $(@D)/drc.rpt $(@D)/drc_port.rpt
+	STAGE_OUT=$(@D) FINAL_DB=$(MEMORY_ECO)/6_final.odb ECO_OUT=$(@D)/5_port.odb \
+	  /usr/bin/time -f "stage port eco: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/port_eco.tcl >$(@D)/port_eco.log 2>&1 \
+	  || (tail -30 $(@D)/port_eco.log; exit 1)
+	$(LOG_CHECK) $(@D)/port_eco.log
+	STAGE_OUT=$(@D) ROUTED_DB=$(@D)/5_port.odb ECO_ROUND=port ECO_OUT=$(@D)/5_port_hold.odb \
+	  /usr/bin/time -f "stage port eco hold round: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/eco.tcl >$(@D)/eco_port.log 2>&1 \
+	  || (tail -30 $(@D)/eco_port.log; exit 1)
+	$(LOG_CHECK) $(@D)/eco_port.log
+	STAGE_OUT=$(@D) ROUTED_DB=$(@D)/5_port_hold.odb \
+	  /usr/bin/time -f "stage port eco finish: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/finish.tcl >$(@D)/finish.log 2>&1 \
+	  || (tail -30 $(@D)/finish.log; rm -f $@; exit 1)
+	$(LOG_CHECK) $(@D)/finish.log || (rm -f $@; exit 1)
+	STAGE_OUT=$(@D) REPORT_DB=$@ REPORT_LABEL=port_eco \
+	  /usr/bin/time -f "stage port eco report: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/report_routed.tcl >$(@D)/report_port_eco.log 2>&1 \
+	  || (tail -30 $(@D)/report_port_eco.log; rm -f $@; exit 1)
+	$(LOG_CHECK) $(@D)/report_port_eco.log || (rm -f $@; exit 1)
+	$(PYTHON) flow/compare_layouts.py $(MEMORY_ECO)/6_final.def $(@D)/6_final.def >$(@D)/compare.txt \
+	  || (cat $(@D)/compare.txt; rm -f $@; exit 1)
+	grep -h "^port_eco\|^eco\|^finish\|^stage" $(@D)/port_eco.log $(@D)/eco_port.log $(@D)/finish.log
+	grep -h "^port_eco:\|^stage" $(@D)/report_port_eco.log
 	cat $(@D)/compare.txt
 
 # GDS merge, the layout picture and the hand-off views of a final layout:
