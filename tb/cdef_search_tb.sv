@@ -1763,8 +1763,21 @@ module cdef_search_tb;
     inputs_blocked = 1'b1;
     ring_reset_pulse(40);
     ring_idle(RING_QUIET_EDGES);
-    inputs_blocked = 1'b0;
     $display("[%0d] no input beat taken while the ring was in reset", cycle);
+
+    // The changed set holds the ports closed until a handshake completes.
+    // The ring leaves reset at the third ring_clk edge after the release,
+    // the core raises its request within three clk edges of that, and the
+    // ring's two-stage request synchroniser passes it at the fifth edge, so
+    // the ring captures at the sixth edge at the earliest. The acknowledge
+    // then passes the core's two-stage synchroniser at the second clk edge
+    // after that and the handshake ends at the third, so no beat may be
+    // taken at or before that clk edge.
+    repeat (6 - RING_QUIET_EDGES) @(posedge ring_clk);
+    repeat (3) @(posedge clk);
+    #(hold_ns);
+    inputs_blocked = 1'b0;
+    $display("[%0d] no input beat taken before the first handshake after the release could end", cycle);
     ring_idle(3);
     ring_read(ADDR_STATUS, 8'h00, 8'hFB, value);
 
