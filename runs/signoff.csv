@@ -3,21 +3,21 @@ cdef_search,bench_lanes,14
 cdef_search,bench_sb_cycles,28302
 cdef_search,bench_select_cycles,4248
 cdef_search,bench_superblocks,2
-cdef_search,cell_area_um2,20622.9
+cdef_search,cell_area_um2,20694.9
 cdef_search,core_area_um2,119151
 cdef_search,die_area_um2,119151
 cdef_search,excepted_endpoints,63592
 cdef_search,exceptions,21
-cdef_search,hold_slack_ns,0.012267
+cdef_search,hold_slack_ns,0.012959
 cdef_search,max_delays_ns,15.462
 cdef_search,period_ns,0.962
-cdef_search,power_mw,195.102
+cdef_search,power_mw,195.125
 cdef_search,sb_cycles_at_16_lanes,24764.2
 cdef_search,select_cycles_beyond_per_superblock,-152
 cdef_search,setup_slack_ns,0.024689
 cdef_search,synth_cells,102933
 cdef_search,timed_endpoints,114947
-cdef_search,wire_length_um,1.36353e+06
+cdef_search,wire_length_um,1.3643e+06
 cdef_search_eco,bench_lanes,14
 cdef_search_eco,bench_sb_cycles,28302
 cdef_search_eco,bench_select_cycles,4248
