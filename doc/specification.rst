@@ -863,7 +863,7 @@ width of 339.981 um, rounded up to the site grid of 0.054 um:
 The floorplan lays out this outline as given in ``flow/settings.tcl``
 and reports the utilisation that the current netlist has at it, and the
 floorplan check fails on any other outline. The RTL of ``route_11``
-reads 56.02% there.
+and ``route_12`` reads 56.02% there.
 
 The bands keep the plan's input buffer column of 17 um. Each table pair
 is 91.5 um wide, two macro columns of 33.25 um and a channel of 25 um,

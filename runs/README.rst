@@ -161,12 +161,23 @@ in mode ``func``. Placed runs use ideal clocks.
      - 0 (sign-off DRC passes)
      - 60.58% of 119,151 um2; 9,604 hold buffers (4,306 tree, 877
        global route, 4,421 ECO)
+   * - ``route_12``
+     - 18bb95c
+     - ``route_11`` with the port register clock stage and its hold
+       round, GDS; whole sign-off ``signoff_11`` (PASS)
+     - +22.4 (+24.7 by sign-off)
+     - 0
+     - +13.4 at ``FF`` (+13.0 by sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - 60.64% of 119,151 um2; 10,579 hold buffers (4,306 tree, 877
+       global route, 4,421 ECO, 975 port register clock stage)
 
 ``route_10.rst`` records ``route_4`` to ``route_10``. ``lanes.rst``
 records how ``LANES`` was set. The ``signoff_*.txt`` files
 hold short excerpts of the sign-off reports of the routed layout, and
 ``function_7.txt`` the function checks after the tests against surviving
-mutants. ``signoff.csv`` holds the figures of ``signoff_7`` (rows ``cdef_search``)
+mutants. ``signoff.csv`` holds the figures of ``signoff_11`` (rows ``cdef_search``)
 and of ``signoff_9`` (rows ``cdef_search_eco``), which the sign-off
 run's record check compares. ``signoff_8`` and the release runs
 ``release_1`` (stopped when memory ran out), ``release_2`` (stopped
@@ -192,3 +203,12 @@ check passed but the port skew of ``clk`` (80.3 ps against 48.1 ps at
 ``SS_aged``), which stands on the pending list. It rewrote the rows of
 ``cdef_search`` in ``signoff.csv``. ``ir_shift25_r11.txt`` holds the IR
 drop of ``route_11`` with the bumps of an instance moved by 25 um.
+
+``route_12.rst`` records the port register clock stage on ``route_11``'s
+final database: it took three single-load level buffers out of the clock
+branches of the late port registers of ``clk``, and one ECO round
+repaired the hold that this cost. ``signoff_11`` is the whole sign-off of
+``route_12`` with the record, on a clean checkout of commit 7328972 from
+an empty build folder, and gave SIGNOFF PASS (port skew of ``clk``
+34.5 ps against 48.1 ps at ``SS_aged``). It rewrote the rows of
+``cdef_search`` in ``signoff.csv``.
