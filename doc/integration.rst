@@ -10,8 +10,9 @@ document gives what is seen at the ports and registers, and the
 specification gives the design and its physical plan. These notes give
 what you need to place, connect, time and test the two instances.
 
-The figures below come from the final layout ``route_12`` and its
-sign-off run ``signoff_11``, unless a figure names another run. Figures
+The figures below come from the final layout ``route_12`` of release
+1.2 and its sign-off run ``signoff_11``, unless a figure names another
+run. The release run ``release_4`` gave the same figures. Figures
 that rest on the SRAM abstracts are estimates, as the last section
 explains.
 

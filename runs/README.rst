@@ -200,7 +200,7 @@ reset, with ``scan_en`` timed in shift mode and the outline given as
 numbers, and its trunk and SRAM clock stages. ``signoff_10`` is its whole
 sign-off with the record, on a clean checkout of commit 0638cf4: every
 check passed but the port skew of ``clk`` (80.3 ps against 48.1 ps at
-``SS_aged``), which stands on the pending list. It rewrote the rows of
+``SS_aged``), which stood on the pending list until ``route_12``. It rewrote the rows of
 ``cdef_search`` in ``signoff.csv``. ``ir_shift25_r11.txt`` holds the IR
 drop of ``route_11`` with the bumps of an instance moved by 25 um.
 
@@ -212,3 +212,9 @@ repaired the hold that this cost. ``signoff_11`` is the whole sign-off of
 an empty build folder, and gave SIGNOFF PASS (port skew of ``clk``
 34.5 ps against 48.1 ps at ``SS_aged``). It rewrote the rows of
 ``cdef_search`` in ``signoff.csv``.
+
+``release_4`` is the run with ``--release`` of release 1.2, on a clean
+checkout of commit 7f2768e (tag ``v1.2``) from an empty build folder.
+It rebuilt ``route_12`` with the same final DEF byte for byte, gave
+SIGNOFF PASS with 29 checks passing, and its record check found all 21
+figures of ``signoff_11`` again (runs/release_4.txt).
