@@ -20,7 +20,7 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the final layout into
-``build/flow/port_eco/views``, and ``make check-views`` checks that they
+``build/flow/slew_eco/views``, and ``make check-views`` checks that they
 agree (see the design checks document).
 
 .. list-table::
@@ -36,7 +36,7 @@ agree (see the design checks document).
        edge), the supply pins ``VDD`` and ``VSS`` as their M9 straps only,
        and obstructions over the whole block on M1 to M8
    * - GDS
-     - ``build/flow/port_eco/gds/cdef_search.gds``
+     - ``build/flow/slew_eco/gds/cdef_search.gds``
      - The routed layout. The SRAMs stand in it as empty cells, to be
        merged as described under SRAM layouts
    * - Liberty

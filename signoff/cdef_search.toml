@@ -6,12 +6,12 @@ patience = 3
 
 [vars]
 design = "design.json"
-layout = "build/flow/port_eco/6_final.def"
+layout = "build/flow/slew_eco/6_final.def"
 
 [files]
 synth = "build/flow/synth/cdef_search.v"
 def = "$layout"
-gds = "build/flow/port_eco/gds/cdef_search.gds"
+gds = "build/flow/slew_eco/gds/cdef_search.gds"
 
 # The aged slow corner's Liberty, built by flow/aged_lib.py
 [[corner]]

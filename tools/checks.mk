@@ -13,8 +13,8 @@ CELL_LEFS := $(foreach flavour,L SL R,$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_22
 MEMORY_LEFS := $(foreach memory,fakeram7_256x256 fakeram_256x128 fakeram7_256x32,$(KIT_LEF)/$(memory).lef)
 MEMORY_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv tb/models/fakeram7_256x32.sv
 
-# The layout judged is the final one, after the SRAM clock stage
-CHECKED_LAYOUT ?= build/flow/port_eco
+# The layout judged is the final one, after the clock slew stage
+CHECKED_LAYOUT ?= build/flow/slew_eco
 VT_INPUT ?= $(CHECKED_LAYOUT)/6_final.def
 UTILISATION_DEF ?= build/flow/place/3_place.def
 UTILISATION_LEFS ?= $(CELL_LEFS) $(MEMORY_LEFS)

@@ -273,9 +273,8 @@ $(MEMORY_ECO)/6_final.odb: $(MEMORY_ECO)/inputs.sha
 # later than their mean at the slow corner loses single-load level buffers
 # of its own branch, and the stage routes the joined nets again. One ECO
 # round then repairs hold, as the registers pulled early launch earlier, and
-# the finish script fills the rows. Its database is the final layout.
+# the finish script fills the rows.
 PORT_ECO := $(FLOW_BUILD)/port_eco
-FINAL_LAYOUT := $(PORT_ECO)
 
 .PHONY: port-eco
 port-eco: $(PORT_ECO)/6_final.odb
@@ -312,6 +311,34 @@ $(PORT_ECO)/6_final.odb: $(PORT_ECO)/inputs.sha
 	  || (cat $(@D)/compare.txt; rm -f $@; exit 1)
 	grep -h "^port_eco\|^eco\|^finish\|^stage" $(@D)/port_eco.log $(@D)/eco_port.log $(@D)/finish.log
 	grep -h "^port_eco:\|^stage" $(@D)/report_port_eco.log
+	cat $(@D)/compare.txt
+
+# Clock slew stage: the driver of each pin over 47 ps of slew in any
+# scene, 3 ps below the SDC's 50 ps on clock paths, takes the SLVT cell of
+# the same footprint, so no cell moves and no wire changes. Its database is
+# the final layout.
+SLEW_ECO := $(FLOW_BUILD)/slew_eco
+FINAL_LAYOUT := $(SLEW_ECO)
+
+.PHONY: slew-eco
+slew-eco: $(SLEW_ECO)/6_final.odb
+
+$(SLEW_ECO)/inputs.sha: $(PORT_ECO)/6_final.odb FORCE
+	@$(STAMP) $@ -s "$$($(LAYPNR) -version 2>&1 | head -1)" -s "threads $(FLOW_THREADS)" \
+	  $(CORNER_SCRIPTS) flow/slew_eco.tcl flow/compare_layouts.py \
+	  $(FUNC_SDC) $(SHIFT_SDC) $(PORT_ECO)/6_final.odb $(PORT_ECO)/6_final.def
+
+$(SLEW_ECO)/6_final.odb: $(SLEW_ECO)/inputs.sha
+	mkdir -p $(@D)
+	rm -f $@
+	STAGE_OUT=$(@D) FINAL_DB=$(PORT_ECO)/6_final.odb \
+	  /usr/bin/time -f "stage slew eco: %e s wall, %M KB" \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/slew_eco.tcl >$(@D)/slew_eco.log 2>&1 \
+	  || (tail -30 $(@D)/slew_eco.log; rm -f $@; exit 1)
+	$(LOG_CHECK) $(@D)/slew_eco.log || (rm -f $@; exit 1)
+	$(PYTHON) flow/compare_layouts.py $(PORT_ECO)/6_final.def $(@D)/6_final.def >$(@D)/compare.txt \
+	  || (cat $(@D)/compare.txt; rm -f $@; exit 1)
+	grep -h "^slew_eco\|^stage" $(@D)/slew_eco.log
 	cat $(@D)/compare.txt
 
 # GDS merge, the layout picture and the hand-off views of a final layout:
