@@ -14,7 +14,12 @@ The figures below come from the final layout ``route_12`` of release
 1.2 and its sign-off run ``signoff_11``, unless a figure names another
 run. The release run ``release_4`` gave the same figures. Figures
 that rest on the SRAM abstracts are estimates, as the last section
-explains.
+explains. The build now ends in ``route_13``, ``route_12`` with three
+buffers high in the clock tree of ``clk`` at SLVT to meet the SDC's
+clock-path slew; ``make views`` writes its views, which were not
+measured for these notes. Its sign-off run ``signoff_12`` gave the
+mean clock arrival of ``clk`` at ``SS_aged`` 2.3 ps earlier than
+``signoff_11`` (407.8 against 410.1 ps).
 
 Hand-off views
 --------------

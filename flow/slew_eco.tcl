@@ -1,16 +1,18 @@
 # Clock slew ECO of cdef_search
 #
-# The SDC holds every pin on a clock path to 50 ps of slew. The SRAM clock
-# stage and the port register clock stage take buffers out of clock
-# branches, and the wires that they join run up to 85 um, so the pins at
-# their far ends come close to that limit. Sign-off's extraction gives
-# those pins more slew than this flow's does, so this stage holds every
-# pin to slew_eco_target, the limit less slew_eco_margin, at each corner.
-# It gives the driver of each pin over that target the same cell at the
-# fastest threshold voltage (SLVT), whose layout, pins and footprint are
-# those of the cell that it replaces, so no cell moves and no wire changes.
-# The stage fails where a pin is still over the target, or where slack
-# falls below zero in any scene, and it writes the final layout.
+# The SDC holds every pin on a clock path to 50 ps of slew and every other
+# pin to 90 ps. Some nets high in the clock tree reach loads up to 90 um
+# from their driver, and their far pins come close to 50 ps. The ECO's slew
+# round counts against the full limit on this flow's extraction, and
+# sign-off's extraction gives such pins slightly more slew, so this stage
+# holds every clock-path pin to slew_eco_target, the limit less
+# slew_eco_margin, and every other pin to the SDC's own limit, at each
+# corner and in both modes. It gives the driver of each pin over its limit
+# the same cell at the fastest threshold voltage (SLVT), whose layout, pins
+# and footprint are those of the cell that it replaces, so no cell moves
+# and no wire changes. The stage fails where a pin is still over its limit,
+# or where slack falls below zero in any scene, and it writes the final
+# layout.
 
 source $::env(FLOW_DIR)/settings.tcl
 set stage_corners [list $slow_corner TT $fast_corner]

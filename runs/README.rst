@@ -172,6 +172,16 @@ in mode ``func``. Placed runs use ideal clocks.
      - 0 (sign-off DRC passes)
      - 60.64% of 119,151 um2; 10,579 hold buffers (4,306 tree, 877
        global route, 4,421 ECO, 975 port register clock stage)
+   * - ``route_13``
+     - 18bb95c
+     - ``route_12`` with the clock slew stage (three tree buffers to
+       SLVT), GDS; whole sign-off ``signoff_12`` (PASS)
+     - +17.1 (+19.2 by sign-off)
+     - 0
+     - +13.4 at ``FF`` (+13.0 by sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - as ``route_12``
 
 ``route_10.rst`` records ``route_4`` to ``route_10``. ``lanes.rst``
 records how ``LANES`` was set. The ``signoff_*.txt`` files
@@ -218,3 +228,16 @@ checkout of commit 7f2768e (tag ``v1.2``) from an empty build folder.
 It rebuilt ``route_12`` with the same final DEF byte for byte, gave
 SIGNOFF PASS with 29 checks passing, and its record check found all 21
 figures of ``signoff_11`` again (runs/release_4.txt).
+
+``route_13.rst`` records the clock slew stage on ``route_12``'s final
+database. Read on sign-off's ``SS_aged`` parasitics, three clock-path
+pins of ``route_12`` were over the SDC's 50 ps (worst 50.97 ps at
+``memory_branch68120/A``), which the sign-off command's electrical
+check does not report (``electrical_1``, a run with ``--only
+parasitics,electrical`` on ``route_12``, recorded there). The stage gave
+their three drivers the SLVT cell of the same footprint; the worst
+clock-path pin is now 47.94 ps. ``signoff_12`` is the whole sign-off of
+``route_13`` with the record, on a clean checkout of commit c55ef53
+from an empty build folder, and gave SIGNOFF PASS. It rewrote the rows
+of ``cdef_search`` in ``signoff.csv`` (setup slack 24.7 to 19.2 ps,
+power 195.125 to 195.129 mW).

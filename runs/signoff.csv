@@ -11,10 +11,10 @@ cdef_search,exceptions,21
 cdef_search,hold_slack_ns,0.012959
 cdef_search,max_delays_ns,15.462
 cdef_search,period_ns,0.962
-cdef_search,power_mw,195.125
+cdef_search,power_mw,195.129
 cdef_search,sb_cycles_at_16_lanes,24764.2
 cdef_search,select_cycles_beyond_per_superblock,-152
-cdef_search,setup_slack_ns,0.024689
+cdef_search,setup_slack_ns,0.019206
 cdef_search,synth_cells,102933
 cdef_search,timed_endpoints,114947
 cdef_search,wire_length_um,1.3643e+06

@@ -313,10 +313,10 @@ $(PORT_ECO)/6_final.odb: $(PORT_ECO)/inputs.sha
 	grep -h "^port_eco:\|^stage" $(@D)/report_port_eco.log
 	cat $(@D)/compare.txt
 
-# Clock slew stage: the driver of each pin over 47 ps of slew in any
-# scene, 3 ps below the SDC's 50 ps on clock paths, takes the SLVT cell of
-# the same footprint, so no cell moves and no wire changes. Its database is
-# the final layout.
+# Clock slew stage: the driver of each clock-path pin over 47 ps of slew
+# in any scene, 3 ps below the SDC's 50 ps, and of any other pin over the
+# SDC's 90 ps, takes the SLVT cell of the same footprint, so no cell moves
+# and no wire changes. Its database is the final layout.
 SLEW_ECO := $(FLOW_BUILD)/slew_eco
 FINAL_LAYOUT := $(SLEW_ECO)
 
