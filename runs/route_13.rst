@@ -13,8 +13,7 @@ Why
 
 The SDC holds every pin on a clock path to 50 ps of slew, and the
 data pins to 90 ps. Read on the parasitics that sign-off extracted from
-``route_12`` at ``SS_aged``, three clock-path pins were over 50 ps in
-both modes. The sign-off command's electrical check passed them: its
+``route_12`` at ``SS_aged``, three clock-path pins were over 50 ps. The sign-off command's electrical check passed them: its
 slew report at ``SS_aged`` names only the worst data pin (76.8 ps
 against 90 ps) and none of the clock-path pins. The ECO's slew round,
 which counts on the flow's own extraction, had seen them just under the
@@ -30,9 +29,9 @@ modes:
    pass slew/func/SS_aged: 0 pins over; worst u_selection.u_error_tables._8309_/A 0.07683 ns (at most 0.09)
 
 The figures below come from a session of the layout tool that read the
-database, the ``func`` SDC with ``scan_en`` and ``scan_mode`` free, and
-the ``SS_aged`` SPEF of ``electrical_1``, and listed the slew of each
-named pin; the flow's figures are the stage's own:
+database, the ``func`` SDC and the ``SS_aged`` SPEF of
+``electrical_1``, and listed the slew of each named pin; the flow's
+figures are the stage's own:
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +63,8 @@ named pin; the flow's figures are the stage's own:
 
 The three drivers sit high in the tree of ``clk`` and drive long nets.
 ``clknet_4_2_0_clk`` runs from (151, 149) to loads up to 90.7 um away
-(``memory_branch68120``, the top of the branch of the SRAM
-``u_table_b7``), and its nearest load, 1 um from the driver, already
+(``memory_branch68120``, a buffer of an SRAM's clock branch), and its
+nearest load, 1 um from the driver, already
 sees 37.1 ps (flow) or 36.6 ps (sign-off): most of the slew is the
 driver's edge into the whole net, and the wire adds about 13 ps to the
 far end. The flow's extraction gave these pins 0.4 to 1.2 ps less than
@@ -75,9 +74,10 @@ Clock slew stage
 ----------------
 
 The stage times the final database at ``SS_aged``, ``TT`` and ``FF`` in
-both modes on the flow's extraction, and lists every pin over 47 ps,
-the SDC's 50 ps less a margin of 3 ps, more than twice the largest gap
-between the two extractions above. The driver of each such pin takes
+both modes on the flow's extraction, and lists every clock-path pin
+over 47 ps, the SDC's 50 ps less a margin of 3 ps, more than twice the
+largest gap between the two extractions above, and every other pin over
+the SDC's 90 ps. The driver of each such pin takes
 the same cell at SLVT, whose layout, pins and footprint are those of the
 LVT cell, so no cell moves and no wire changes. The stage then counts
 again and fails if a pin is still over 47 ps or any slack is negative.
@@ -126,7 +126,8 @@ stage itself prints only the pins over its target.
      - 45.2
      - 46.01
 
-With the clock-path limit lowered to 46 ps in that session, these and
+With the clock-path limit lowered to 46 ps in that session, and
+``scan_en`` and ``scan_mode`` free, these and
 ``eco_split76936/A`` (46.13 ps) and ``eco_split76938/A`` (46.06 ps)
 were the only pins over it at ``SS_aged`` in either mode, so no
 clock-path pin of the layout is above 47.94 ps there. ``TT`` and ``FF``
@@ -179,9 +180,11 @@ Not done
 --------
 
 The stage mends the tree after the fact. The tree stage aims at 28 ps
-for the 50 ps limit, but the ECO's slew round and the SRAM and port
-register clock stages count on the flow's extraction against the full
-50 ps, so a new layout can again bring clock-path pins near the limit.
+for the 50 ps limit, but the ECO's slew round, also run in the port
+register clock stage, counts on the flow's extraction against the full
+50 ps, and the SRAM clock stage joins wires of up to 85 um without
+counting slew, so a new layout can again bring clock-path pins near the
+limit.
 Where the SLVT twin is not enough, the stage stops; it has no larger
 cell or wire split of its own. Sign-off's electrical check does not
 report the clock-path limit, so the figures above come from the session
