@@ -10,16 +10,10 @@ document gives what is seen at the ports and registers, and the
 specification gives the design and its physical plan. These notes give
 what you need to place, connect, time and test the two instances.
 
-The figures below come from the final layout ``route_12`` of release
-1.2 and its sign-off run ``signoff_11``, unless a figure names another
-run. The release run ``release_4`` gave the same figures. Figures
+The figures below come from the final layout ``route_13`` and its
+sign-off run ``signoff_12``, unless a figure names another run. Figures
 that rest on the SRAM abstracts are estimates, as the last section
-explains. The build now ends in ``route_13``, ``route_12`` with three
-buffers high in the clock tree of ``clk`` at SLVT to meet the SDC's
-clock-path slew; ``make views`` writes its views, which were not
-measured for these notes. Its sign-off run ``signoff_12`` gave the
-mean clock arrival of ``clk`` at ``SS_aged`` 2.3 ps earlier than
-``signoff_11`` (407.8 against 410.1 ps).
+explains.
 
 Hand-off views
 --------------
@@ -74,7 +68,7 @@ transition of 0 ps and the 10 fF load. It allows 10 ps between the two.
 Setup and hold at the inputs agree within 0.1 ps. The clock-to-output
 arcs leave out the 5% derate (see Ports and budgets), so the check
 divides the layout's arrival by the derate first. What remains is up to
-0.88 ps (``preset_data[23]``) on the views of ``route_12``. The
+0.86 ps (``scan_out[5]``) on the views of ``route_13``. The
 tolerance of 10 ps is a fifth of the 50 ps by which the check's fault
 target moves an arc. The models are written with ``scan_en`` free, so
 they carry its setup and hold arcs against ``clk``, about 1.15 ns and
@@ -140,7 +134,7 @@ straps and of the block itself add, so the SoC has what the block leaves.
 
    * - Rail
      - Limit
-     - Block, ``signoff_11`` (estimate)
+     - Block, ``signoff_12`` (estimate)
      - Left for the SoC's grid
      - Moved 25 um in x, ``ir_shift25_r11`` (estimate)
      - Left for the SoC's grid when moved
@@ -152,8 +146,8 @@ straps and of the block itself add, so the SoC has what the block leaves.
      - 0.04% (0.3 mV)
    * - ``VSS``
      - 2.5% (17.5 mV)
-     - 1.84% (12.9 mV)
-     - 0.66% (4.6 mV)
+     - 1.86% (13.0 mV)
+     - 0.64% (4.5 mV)
      - 1.90% (13.3 mV)
      - 0.60% (4.2 mV)
 
@@ -172,7 +166,7 @@ south-edge pin and drives its own tree inside the block. You balance
 ``clk`` and ``ring_clk`` to each instance from the insertion delay in its
 Liberty model. The table gives the earliest and latest arrival at the
 block's registers for a rising clock with a transition of 0 ps at the
-pin, from the Liberty views of ``route_12``.
+pin, from the Liberty views of ``route_13``.
 
 .. list-table::
    :header-rows: 1
@@ -183,18 +177,18 @@ pin, from the Liberty views of ``route_12``.
      - ``ring_clk`` min (ps)
      - ``ring_clk`` max (ps)
    * - ``SS_aged``
-     - 310.9
-     - 485.3
+     - 305.2
+     - 474.0
      - 132.6
      - 142.7
    * - ``TT``
-     - 224.0
-     - 341.7
+     - 221.0
+     - 335.9
      - 93.3
      - 99.8
    * - ``FF``
-     - 187.0
-     - 279.3
+     - 185.2
+     - 276.2
      - 76.0
      - 81.0
 
@@ -383,7 +377,7 @@ the quiet time after a reset applies to the whole chain, and a node in
 reset passes no bytes to the nodes behind it.
 
 Time the wires between the instances from the Liberty models. In the
-``SS_aged`` model of ``route_12`` the ring outputs switch 0.28 to 0.58 ns
+``SS_aged`` model of ``route_13`` the ring outputs switch 0.28 to 0.58 ns
 after the ``ring_clk`` edge at the pin, over the model's tables of clock
 slew and output load, far inside the 10 ns period.
 
@@ -402,7 +396,7 @@ clock in ``shift``.
    * - Chains
      - Ports
      - Clock
-     - Flops per chain (placement of ``route_11``, kept in ``route_12``)
+     - Flops per chain (placement of ``route_11``, kept in ``route_13``)
    * - 0 to 15
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk``
@@ -425,10 +419,10 @@ Power
 -----
 
 One instance draws 195.1 mW at ``TT`` on the sign-off workload in
-``signoff_11`` (an estimate), so the two draw about 390 mW. The figure includes every
-SRAM at its assumed full-access power (5 mW for each of the sixteen
-256x256, 3 mW for each of the four 256x128 and 1.5 mW for each of the two
-256x32 macros). The activity comes from a simulation without cell
+``signoff_12`` (an estimate), so the two draw about 390 mW. The figure
+includes every SRAM at its assumed full-access power (5 mW for each of
+the sixteen 256x256, 3 mW for each of the four 256x128 and 1.5 mW for
+each of the two 256x32 macros). The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 SRAM layouts
@@ -468,5 +462,5 @@ figure that rests on them is an estimate:
 - the power of an instance,
 - the macro area.
 
-The DRC and LVS of ``signoff_11`` took the SRAMs as black boxes with their
+The DRC and LVS of ``signoff_12`` took the SRAMs as black boxes with their
 LEF pins, so the merged GDS must be checked again at the SoC.

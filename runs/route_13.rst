@@ -176,6 +176,44 @@ The trial run with the 45 ps target also showed the stage failing as
 it should: eight pins stayed between 45.2 and 46.8 ps after the swap,
 and the stage stopped with an error naming their count and the slack.
 
+Views
+-----
+
+``make views`` wrote the hand-off views from the final database of
+``route_13`` (final DEF sha256 da3ec38b...) in the working build, and
+``make check-views`` passed on them: 1,532 arcs compared, worst
++0.86 ps at ``scan_out[5]`` against the 10 ps tolerance. The integration
+notes take the figures below from these views; they were read from the
+Liberty tables with the table reader of the view check, at the table's
+first index, a clock pin transition of 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` min / max (ps), ``route_12``
+     - ``route_13``
+     - ``ring_clk`` min / max (ps), both
+   * - ``SS_aged``
+     - 310.9 / 485.3
+     - 305.2 / 474.0
+     - 132.6 / 142.7
+   * - ``TT``
+     - 224.0 / 341.7
+     - 221.0 / 335.9
+     - 93.3 / 99.8
+   * - ``FF``
+     - 187.0 / 279.3
+     - 185.2 / 276.2
+     - 76.0 / 81.0
+
+At ``SS_aged`` the four arrivals grow by 19.9 to 20.3 ps at a pin
+transition of 90 ps. In the ``SS_aged`` model the ring outputs switch
+280.7 to 575.8 ps after ``ring_clk`` over all table points, and the
+arcs of ``scan_en`` against ``clk`` span 1,135.9 to 1,180.0 ps (setup)
+and 264.6 to 308.0 ps (hold). The ``route_12`` column is the one the
+integration notes gave before.
+
 Not done
 --------
 
